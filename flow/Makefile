@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/objects/stamps
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -python -no_splash -exit
 
-.PHONY: all platform synth floorplan ci place cts route finish clean FORCE
+.PHONY: all platform synth floorplan ci place cts grt route finish clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -130,11 +130,19 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_2_reorder.odb
 
 cts: $(BUILD)/4_cts.odb
 
-$(STAMPS)/route: FORCE
-	$(call stamp,$(FLOW)/route.tcl,$(CTS_CORNERS))
+$(STAMPS)/grt: FORCE
+	$(call stamp,$(FLOW)/global_route.tcl $(FLOW)/trunks.tcl,$(CTS_CORNERS))
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route
-	$(call run,5_route,CORNERS="$(CTS_CORNERS)" $(OPENROAD) $(FLOW)/route.tcl)
+$(STAMPS)/route: FORCE
+	$(call stamp,$(FLOW)/route.tcl,)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt
+	$(call run,5_1_grt,CORNERS="$(CTS_CORNERS)" $(OPENROAD) $(FLOW)/global_route.tcl)
+
+grt: $(BUILD)/5_1_grt.odb
+
+$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route
+	$(call run,5_2_route,$(OPENROAD) $(FLOW)/route.tcl)
 
 route: $(BUILD)/5_route.odb
 	$(call run,5_3_tracks,$(ODB_PYTHON) $(FLOW)/tracks.py $(PLATFORM_OUT)/platform.tcl $<)

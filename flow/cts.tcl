@@ -92,6 +92,44 @@ foreach item $sram_clocks {
     puts "cts: [$inst getName] clocked by [$buffer getName] beside [$leaf_buffer getName]"
 }
 
+# Move registers off trunk nets
+# The tree builder now and then hangs a register on a net above the leaf buffers, which would
+# then have to leave M6 and M7. Each such register moves to the nearest leaf net below.
+source $::env(ROOT)/flow/trunks.tcl
+set trunks [trunk_nets $block]
+foreach net $trunks {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [clock_load_kind $iterm] eq "buffer"} {
+            set below [[[$iterm getInst] findITerm Y] getNet]
+            if {$below ne "NULL" && $below ni $trunks} {
+                lappend leaves [list $below {*}[[$iterm getInst] getLocation]]
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [clock_load_kind $iterm] ne "sink"} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf below leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $below
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        puts "cts: [[$iterm getInst] getName] moved from [$net getName] to [$best getName]"
+    }
+}
+
 # Legalize the clock buffers
 join_fences
 apply_padding

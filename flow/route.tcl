@@ -1,80 +1,12 @@
-# Brenta-SMI routing
+# Brenta-SMI detailed routing
 
 source $::env(ROOT)/flow/setup.tcl
-read_db $::env(BUILD)/4_cts.odb
+read_db $::env(BUILD)/5_1_grt.odb
 set ::clock_tree_built 1
 read_constraints
-free_scan_enable
-global_connect
-set block [ord::get_db_block]
-
-# Route signals on M2 to M7 and non-leaf clock nets on M6 and M7
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M5 0.25
-
-# Leave M6 and M7 without derating
-# Their reserved tracks are already out of the grid and blocked, so the usual derating would
-# count that loss twice and starve the clock trunks.
-set_global_routing_layer_adjustment M6-M7 0.0
-
-# Give trunk nets double spacing
-# A trunk net drives no register, macro or clock gate, so it is a net between tree buffers.
-create_ndr -name trunk -spacing {M6 0.064 M7 0.064} -width {M6 0.032 M7 0.032}
-set trunks 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set trunk 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set cell [[$iterm getInst] getMaster]
-        if {[$cell isBlock] || [string match SDF* [$cell getName]] || [string match DFF* [$cell getName]] ||
-            [string match ICG* [$cell getName]]} {
-            set trunk 0
-            break
-        }
-    }
-    if {$trunk} {
-        $net setNonDefaultRule [$block findNonDefaultRule trunk]
-        incr trunks
-    }
-}
-puts "route: $trunks trunk nets on M6 and M7 with double spacing"
-
-# Route globally
-# Ten rounds are allowed, and any last overflowing gcells are left to the detailed router.
-# Each failed round drops the spacing rule of some trunk nets and starts over, and fifty rounds
-# took over fifteen minutes each here for an overflow of a few dozen gcells.
-apply_padding
-global_route -congestion_iterations 10 -allow_congestion -verbose \
-    -congestion_report_file $::env(BUILD)/reports/5_1_congestion.rpt
-estimate_parasitics -global_routing
-set reports $::env(BUILD)/reports
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_paths.txt
-
-# Repair timing with the global routes
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin 10
-join_fences
-apply_padding
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/5_1_congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_repaired_paths.txt
-write_db $::env(BUILD)/5_1_grt.odb
 
 # Route in detail
-detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(BUILD)/reports/5_2_route_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 64 -verbose 1
 write_db $::env(BUILD)/5_route.odb

@@ -95,16 +95,49 @@ for bterm in block.getBTerms():
             if layer.getName() in reserved and (where := on_reserved(layer, box)) is not None:
                 violation("reserved_tracks", f"pin {bterm.getName()} {layer.getName()} track at {where / dbu:.3f} um")
 
-# Check the clock trunks
+# Find the clock trunks
+# A trunk net lies above the last buffer level: one of its loads is a clock buffer, or a clock
+# gate whose output net is trunk. Dummy loads of the tree builder drive nothing and don't count.
+def load_kind(term):
+    master = term.getInst().getMaster()
+    name = master.getName()
+    if master.isBlock() or name.startswith(("DFF", "SDF")):
+        return "sink"
+    if name.startswith("ICG"):
+        return "gate"
+    for output in term.getInst().getITerms():
+        net = output.getNet()
+        if output.getIoType() == "OUTPUT" and net is not None:
+            if any(load.getIoType() == "INPUT" for load in net.getITerms()):
+                return "buffer"
+    return "dummy"
+
+
+clock_nets = [net for net in block.getNets() if net.getSigType() == "CLOCK"]
+trunk_names = set()
+changed = True
+while changed:
+    changed = False
+    for net in clock_nets:
+        if net.getName() in trunk_names:
+            continue
+        for term in net.getITerms():
+            if term.getIoType() != "INPUT":
+                continue
+            kind = load_kind(term)
+            below = None
+            if kind == "gate" and term.getMTerm().getName() == "CLK":
+                output = term.getInst().findITerm("GCLK")
+                below = output.getNet() if output is not None else None
+            if kind == "buffer" or (below is not None and below.getName() in trunk_names):
+                trunk_names.add(net.getName())
+                changed = True
+                break
+
+# Check the trunk layers
 trunks = 0
-for net in block.getNets():
-    if net.getSigType() != "CLOCK":
-        continue
-    loads = [term for term in net.getITerms() if term.isInputSignal()]
-    if not loads:
-        continue
-    leaf = any(term.getInst().getMaster().isSequential() or term.getInst().getMaster().isBlock() for term in loads)
-    if leaf:
+for net in clock_nets:
+    if net.getName() not in trunk_names:
         continue
     trunks += 1
     for layer, rect, is_via in shapes_of(net):
