@@ -65,6 +65,7 @@ scripts:
 	@failed=""; \
 	for check in "scripts/check_floorplan.sh $(FINAL_DB)" \
 	    "openroad -python -exit -no_splash scripts/check_rules.py $(FINAL_DB) build/flow/reports/rules.txt" \
+	    "tests/check_rules_fails.sh $(FINAL_DB)" \
 	    "openroad -python -exit -no_splash scripts/slvt_share.py $(FINAL_DB)" \
 	    "scripts/clock_skew.sh $(FINAL_DB)" \
 	    "scripts/xcheck.sh build/flow/6_final.v" \

@@ -35,21 +35,26 @@ def shapes_of(net):
     wire = net.getWire()
     if wire is None:
         return
-    iterator = odb.dbWireShapeItr()
+    iterator = odb.dbWirePathItr()
     iterator.begin(wire)
-    shape = odb.dbShape()
-    while iterator.next(shape):
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            for box in via.getBoxes():
-                layer = box.getTechLayer()
-                if layer is not None and layer.getType() == "ROUTING":
-                    yield layer, odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), True
-        else:
-            yield shape.getTechLayer(), odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), False
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                for box in odb.dbShape_getViaBoxes(shape):
+                    layer = box.getTechLayer()
+                    if layer is not None and layer.getType() == "ROUTING":
+                        yield layer, box.getBox(), True
+            else:
+                yield shape.getTechLayer(), shape.getBox(), False
 
 
 # Find the reserved tracks
+# Every fifth track of the layer's pitch, counted from the kit's offset at the die origin, is
+# reserved. The offset is read off the tracks that the grid keeps, and a grid that still offers
+# a reserved track is a violation of its own.
 reserved = {}
 for name in ("M6", "M7"):
     layer = tech.findLayer(name)
@@ -58,11 +63,22 @@ for name in ("M6", "M7"):
         print(f"RULES FAIL: no track grid on {name}")
         sys.exit(1)
     horizontal = layer.getDirection() == "HORIZONTAL"
-    origin, count, step = (grid.getGridPatternY(0) if horizontal else grid.getGridPatternX(0))
+    if horizontal:
+        patterns = [grid.getGridPatternY(index) for index in range(grid.getNumGridPatternsY())]
+        extent = block.getDieArea().yMax()
+    else:
+        patterns = [grid.getGridPatternX(index) for index in range(grid.getNumGridPatternsX())]
+        extent = block.getDieArea().xMax()
+    kept = {origin + index * step for origin, count, step in patterns for index in range(count)}
+    pitch = layer.getPitch()
+    offset = min(kept) % pitch
+    positions = list(range(offset, extent, RESERVED_EVERY * pitch))
+    for position in positions:
+        if position in kept:
+            violation("reserved_tracks", f"{name} track grid offers the reserved track at {position / dbu:.3f} um")
     half = layer.getWidth() // 2
-    positions = [origin + index * step for index in range(0, count, RESERVED_EVERY)]
     reserved[name] = (horizontal, positions, half)
-    print(f"{name}: {len(positions)} reserved tracks, first at {origin / dbu:.3f} um, every {RESERVED_EVERY * step / dbu:.3f} um")
+    print(f"{name}: {len(positions)} reserved tracks, first at {offset / dbu:.3f} um, every {RESERVED_EVERY * pitch / dbu:.3f} um")
 
 
 def on_reserved(layer, rect):
