@@ -12,8 +12,8 @@ module brenta_smi_tb;
   // Port bounds from the starvation bound
   // A read word reaches its port register 4 edges after its grant and, with ready high, is taken
   // at the next edge. The next request of the stream enters its window no later than that edge,
-  // so consecutive words are at most W*S + 6 edges apart. A lone DMA read is at the head of its
-  // buffer at once and its line is taken 3 edges after the grant.
+  // so consecutive words are at most W*S + 6 edges apart. A lone DMA request is at the head of its
+  // buffer at once and its response is taken 3 edges after the grant.
   localparam int STARVATION_EDGES = WINDOW_DEPTH * STREAMS + 1;
   localparam int READ_GAP_LIMIT = STARVATION_EDGES + 5;
   localparam int FIRST_WORD_LIMIT = 4 + READ_GAP_LIMIT;
@@ -466,6 +466,7 @@ module brenta_smi_tb;
   } dma_request_t;
 
   typedef struct packed {
+    logic write;
     logic [7:0] row;
     logic [255:0] floors;
     logic [63:0] taken_cycle;
@@ -481,6 +482,8 @@ module brenta_smi_tb;
   logic [511:0] dma_rsp_held = '0;
   int dma_blocked_cycles = 0;
   longint dma_lines = 0;
+  int dma_write_responses = 0;
+  int dma_write_response_row = -1;
 
   logic [3:0] core_samples = 4'b1111;
   logic [3:0] apb_samples = 4'b1111;
@@ -610,41 +613,49 @@ module brenta_smi_tb;
         fail("dma_rsp_data changed while it waited for ready");
     end
     if (dma_rsp_valid && dma_expected.size() == 0) begin
-      fail("dma_rsp_valid high with no DMA read outstanding");
+      fail("dma_rsp_valid high with no DMA request outstanding");
     end else if (dma_rsp_valid && dma_rsp_ready) begin
       dma_expect_t expect_line = dma_expected.pop_front();
       if (dma_single) begin
         longint wait_edges = cycle - longint'(expect_line.taken_cycle);
         if (wait_edges > DMA_READ_LIMIT)
-          fail($sformatf("DMA read of row %0d returned %0d edges after its request, limit %0d",
-                         expect_line.row, wait_edges, DMA_READ_LIMIT));
+          fail($sformatf("DMA %s of row %0d answered %0d edges after its request, limit %0d",
+                         expect_line.write ? "write" : "read", expect_line.row, wait_edges, DMA_READ_LIMIT));
         if (wait_edges > dma_read_worst) dma_read_worst = int'(wait_edges);
       end
-      for (int b = 0; b < 8; b++) begin
-        int address = 8 * int'(expect_line.row) + b;
-        logic [63:0] value = dma_rsp_data[64 * b +: 64];
-        if (!dma_read_allowed(address, value, expect_line.floors[32 * b +: 32]))
-          fail($sformatf("DMA read of row %0d, bank %0d: read %h, allowed%s",
-                         expect_line.row, b, value, describe(address)));
-        words_checked++;
+      if (expect_line.write) begin
+        dma_write_responses++;
+        dma_write_response_row = int'(expect_line.row);
+      end else begin
+        for (int b = 0; b < 8; b++) begin
+          int address = 8 * int'(expect_line.row) + b;
+          logic [63:0] value = dma_rsp_data[64 * b +: 64];
+          if (!dma_read_allowed(address, value, expect_line.floors[32 * b +: 32]))
+            fail($sformatf("DMA read of row %0d, bank %0d: read %h, allowed%s",
+                           expect_line.row, b, value, describe(address)));
+          words_checked++;
+        end
+        dma_lines++;
       end
-      dma_lines++;
     end
     dma_rsp_stalled = dma_rsp_valid && !dma_rsp_ready;
     dma_rsp_held = dma_rsp_data;
 
+    // Expect one response for every request, in request order
     if (dma_req_valid && dma_req_ready) begin
+      dma_expect_t expect_line;
+      expect_line.write = dma_req_write;
+      expect_line.row = dma_req_row;
+      expect_line.taken_cycle = 64'(cycle);
+      expect_line.floors = '0;
       if (dma_req_write) begin
         for (int b = 0; b < 8; b++)
           shadow_write(8 * int'(dma_req_row) + b, dma_req_data[64 * b +: 64], WRITER_DMA);
       end else begin
-        dma_expect_t expect_line;
-        expect_line.row = dma_req_row;
-        expect_line.taken_cycle = 64'(cycle);
         for (int b = 0; b < 8; b++)
           expect_line.floors[32 * b +: 32] = latest_dma_seq(8 * int'(dma_req_row) + b);
-        dma_expected.push_back(expect_line);
       end
+      dma_expected.push_back(expect_line);
       dma_offered = 1'b0;
       dma_blocked_cycles = 0;
       dma_lines++;
@@ -1153,6 +1164,7 @@ module brenta_smi_tb;
     fail($sformatf("%s: DMA still busy at the time limit (%0d queued, %0d responses due)",
                    what, dma_queue.size(), dma_expected.size()));
     dma_queue.delete();
+    dma_expected.delete();
   endfunction
 
   task automatic wait_dma(input string what = "DMA");
@@ -1684,8 +1696,111 @@ module brenta_smi_tb;
     if (busy[13:0] != 0) fail($sformatf("BUSY_ALL reads %h after the core reset", busy));
   endtask
 
+  // rd0 words taken while the write-completion case watches them
+  bit rd0_capture = 1'b0;
+  logic [63:0] rd0_captured [$];
+
+  always @(posedge clk_core)
+    if (rd0_capture && rd_valid[0] && rd_ready[0]) rd0_captured.push_back(rd_data[0]);
+
+  function automatic logic [511:0] shadow_line(int row, bit newest);
+    logic [511:0] line;
+    for (int b = 0; b < 8; b++) begin
+      int address = 8 * row + b;
+      if (history[address].size() == 0) begin
+        fail($sformatf("bench construction: word %0d of row %0d never written", b, row));
+        line[64 * b +: 64] = '0;
+      end else begin
+        line[64 * b +: 64] = history[address][newest ? history[address].size() - 1 : 0].value;
+      end
+    end
+    return line;
+  endfunction
+
+  // Run rd0 once over the eight words of a row and compare them with one line
+  task automatic read_row_on_rd0(input int row, input logic [511:0] line, input string what);
+    program_stream(0, 32'h0, 8 * row, loop_word(8, 1));
+    rd0_captured.delete();
+    rd0_capture = 1'b1;
+    start_stream(0);
+    wait_idle(6'h01, 4, what);
+    rd0_capture = 1'b0;
+    clear_status();
+    if (rd0_captured.size() != 8) begin
+      fail($sformatf("%s: rd0 moved %0d words, expected 8", what, rd0_captured.size()));
+      return;
+    end
+    foreach (rd0_captured[b])
+      if (rd0_captured[b] !== line[64 * b +: 64])
+        fail($sformatf("%s: rd0 word %0d is %h, expected %h", what, b, rd0_captured[b], line[64 * b +: 64]));
+  endtask
+
+  // A DMA write waits behind a read that has no response entry, with dma_rsp_ready low.
+  // Only the write's own response tells the DMA that the line is in the scratchpad.
+  task automatic dma_write_completion();
+    localparam int ROW = 5;
+    logic [511:0] old_line;
+    logic [511:0] new_line;
+    int responses_before;
+    longint accepted;
+    longint deadline;
+
+    note("DMA write accepted behind a read that waits for a response entry");
+    set_ports(READY_ALWAYS, 100, OFFER_OFF, 100);
+    dma_valid_percent = 100;
+    dma_rsp_percent = 100;
+    dma_rsp_hold = 1'b1;
+    old_line = shadow_line(ROW, 1'b0);
+    for (int b = 0; b < 8; b++)
+      if (history[8 * ROW + b].size() != 1) fail($sformatf("bench construction: word %0d of row %0d not settled", b, ROW));
+
+    // Fill both response entries, then queue a read and the write
+    dma_push(1'b0, 1);
+    dma_push(1'b0, 2);
+    wait_core(DMA_READ_LIMIT);
+    if (!dma_rsp_valid) fail("no DMA response held after two reads with dma_rsp_ready low");
+    dma_push(1'b0, 3);
+    dma_push(1'b1, ROW);
+    deadline = cycle + 100;
+    while ((dma_queue.size() > 0 || dma_offered) && cycle < deadline) @(posedge clk_core);
+    if (dma_queue.size() > 0 || dma_offered) fail($sformatf("write of row %0d not accepted behind the waiting read", ROW));
+    accepted = cycle;
+    new_line = shadow_line(ROW, 1'b1);
+    note($sformatf("write of row %0d accepted at cycle %0d, both response entries full", ROW, accepted));
+
+    // A stream started now runs before the write, which waits for the read ahead of it
+    read_row_on_rd0(ROW, old_line, "rd0 started while the write waits");
+    note($sformatf("rd0 run on row %0d checked against the old line, %0d edges after the write was accepted",
+                   ROW, cycle - accepted));
+
+    // Take the held lines and wait for the write's own response
+    responses_before = dma_write_responses;
+    dma_rsp_hold = 1'b0;
+    deadline = cycle + 4 * DMA_READ_LIMIT;
+    while (dma_write_responses == responses_before && cycle < deadline) @(posedge clk_core);
+    if (dma_write_responses == responses_before) begin
+      fail($sformatf("no response for the DMA write of row %0d within %0d edges of dma_rsp_ready rising",
+                     ROW, 4 * DMA_READ_LIMIT));
+      wait_core(10);
+      dma_expected.delete();
+    end else begin
+      if (dma_write_response_row != ROW)
+        fail($sformatf("write response for row %0d, expected row %0d", dma_write_response_row, ROW));
+      note($sformatf("write of row %0d answered after the three held reads", ROW));
+    end
+
+    // A stream started after the response sees the new line
+    settle_words();
+    read_row_on_rd0(ROW, new_line, "rd0 started after the write's response");
+    set_ports(READY_ALWAYS, 100, OFFER_ALWAYS, 100);
+    note($sformatf("rd0 run on row %0d after the write's response checked against the new line", ROW));
+  endtask
+
   task automatic test_dma();
     fill_rows(0, ROWS - 1);
+
+    // Completion of a line write behind a held read
+    dma_write_completion();
 
     // Run streams and DMA on rows 0 to 31
     set_ports(READY_RANDOM, 70, OFFER_RANDOM, 60);
