@@ -114,17 +114,32 @@ module smi_dma (
     logic [1:0]   reserved_q;
     logic [1:0]   reserved_next;
     logic [1:0]   rsp_load;
+    logic [1:0]   line_load;
     logic         rsp_pop;
-    logic         read_grant;
+    logic         rsp_arrive;
+    logic [1:0]   written_q;
 
-    // Reserve a response entry with each read grant
-    assign read_grant = grant & ~head_write;
+    // Reserve a response entry with each grant
     assign rsp_pop = dma_rsp_valid & dma_rsp_ready;
-    assign reserved_next = reserved_q + 2'(read_grant) - 2'(rsp_pop);
+    assign reserved_next = reserved_q + 2'(grant) - 2'(rsp_pop);
+
+    // Delay each write grant to the edge at which a read line would arrive
+    // A write is answered as late as a read granted in the same cycle, so that responses
+    // leave in request order without a tag.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            written_q <= '0;
+        end else begin
+            written_q <= {written_q[0], grant & head_write};
+        end
+    end
+
+    assign rsp_arrive = line_valid | written_q[1];
 
     always_comb begin
         for (int i = 0; i < 2; i++) begin
-            rsp_load[i] = line_valid & (rsp_tail_q == 1'(i));
+            rsp_load[i] = rsp_arrive & (rsp_tail_q == 1'(i));
+            line_load[i] = line_valid & (rsp_tail_q == 1'(i));
         end
     end
 
@@ -143,7 +158,7 @@ module smi_dma (
                     rsp_valid_q[i] <= 1'b0;
                 end
             end
-            if (line_valid) begin
+            if (rsp_arrive) begin
                 rsp_tail_q <= ~rsp_tail_q;
             end
             if (rsp_pop) begin
@@ -155,12 +170,12 @@ module smi_dma (
 
     // Register the head's readiness and direction
     // Both are formed from the next state so that the scheduler and the bank write enables
-    // start from flops. A read is ready only with a response entry to spare.
+    // start from flops. The head is ready only with a response entry to spare, for a write too.
     always_ff @(posedge clk) begin
         if (rst) begin
             head_ready <= 1'b0;
         end else begin
-            head_ready <= req_valid_next[req_head_next] & (req_write_next[req_head_next] | (reserved_next != 2'd2));
+            head_ready <= req_valid_next[req_head_next] & (reserved_next != 2'd2);
         end
     end
 
@@ -168,14 +183,15 @@ module smi_dma (
         head_write <= req_write_next[req_head_next];
     end
 
-    // Store response lines behind clock gates
+    // Store read lines behind clock gates
+    // A write response leaves the entry's line as it was, since its data are ignored.
     for (genvar i = 0; i < 2; i++) begin : g_response
         logic         gclk;
         logic [511:0] data;
 
         smi_clock_gate u_gate (
             .clk     (clk),
-            .enable  (rsp_load[i] | rst),
+            .enable  (line_load[i] | rst),
             .scan_en (scan_en),
             .gclk    (gclk)
         );
@@ -187,7 +203,7 @@ module smi_dma (
         assign rsp_data_q[i] = data;
     end
 
-    // Return lines in request order, never in reset
+    // Return responses in request order, never in reset
     assign dma_rsp_valid = rsp_valid_q[rsp_head_q] & ~rst;
     assign dma_rsp_data = rsp_data_q[rsp_head_q];
 
