@@ -250,8 +250,8 @@ class Smi:
         """Grants of the current cycle: (stream entries, DMA granted)."""
         picks = self._picks()
         if self.dma_buffer:
-            write, row, line, stamp = self.dma_buffer[0]
-            slot_free = write or len(self.dma_responses) < DMA_BUFFER_ENTRIES
+            stamp = self.dma_buffer[0][3]
+            slot_free = len(self.dma_responses) < DMA_BUFFER_ENTRIES
             if slot_free and all(stamp < pick.stamp for pick in picks):
                 return [], True
         winners = {}
@@ -317,6 +317,7 @@ class Smi:
                 slot[4] = entry.address
         self.grant_counts.append(len(grants))
 
+        # Perform the DMA access and queue its response, a write's as late as a read's
         if dma_grant:
             write, row, line, stamp = self.dma_buffer.popleft()
             if write:
@@ -324,11 +325,12 @@ class Smi:
                     self.memory[row * BANKS + bank] = (line >> (64 * bank)) & WORD_MASK
                 if self.logging:
                     self.dma_log.append((edge, "write", row, line))
+                self.dma_responses.append([n + 3, row, None, "written"])
             else:
                 line = 0
                 for bank in range(BANKS):
                     line |= self.memory[row * BANKS + bank] << (64 * bank)
-                self.dma_responses.append([n + 3, row, line])
+                self.dma_responses.append([n + 3, row, line, "read"])
             if self.dma_buffer:
                 self.dma_buffer[0][3] = edge * 8 + DMA_AGE_INDEX
 
@@ -383,7 +385,7 @@ class Smi:
             if head[0] <= n and self.dma_rsp_ready(n):
                 self.dma_responses.popleft()
                 if self.logging:
-                    self.dma_log.append((edge, "read", head[1], head[2]))
+                    self.dma_log.append((edge, head[3], head[1], head[2]))
         if self.dma_offered and dma_ready:
             write, row, line = self.dma_offered.popleft()
             self.dma_buffer.append([write, row, line, edge * 8 + DMA_AGE_INDEX])
@@ -673,6 +675,83 @@ def run_latency(rob_entries):
     return worst
 
 
+# Completion of a DMA line write
+
+COMPLETION_ROW = 5
+
+
+def row_line(model, row):
+    line = 0
+    for bank in range(BANKS):
+        line |= model.memory[row * BANKS + bank] << (64 * bank)
+    return line
+
+
+def read_row(model, row):
+    """Run read stream 0 once over a row and return its words as a line."""
+    model.configure(0, Descriptor(base=row * BANKS, counts=(BANKS, 1, 1, 1), strides=(1, 0, 0, 0)))
+    first = len(model.port_log[0])
+    model.start(0)
+    while model.streams[0].active:
+        model.step()
+        if model.cycle > 5000:
+            raise RuntimeError("read stream on row %d did not finish" % row)
+    line = 0
+    for bank, (_, _, data, _) in enumerate(model.port_log[0][first:]):
+        line |= data << (64 * bank)
+    return line
+
+
+def run_write_completion():
+    """A line write accepted behind a read that waits for a response entry.
+
+    dma_rsp_ready stays low until both response entries hold a read line and a
+    third read waits at the head. The write behind it must not be performed,
+    and a stream started then reads the old line. Once the responses are taken,
+    the write is answered after the three reads, and a stream started after
+    its response reads the new line. Returns the edges of the write's grant
+    and of its response.
+    """
+    model = Smi(12)
+    held = [True]
+    model.dma_rsp_ready = lambda cycle: not held[0]
+    old_line = row_line(model, COMPLETION_ROW)
+    new_line = random.Random(COMPLETION_ROW).getrandbits(64 * BANKS)
+
+    # Fill both response entries, then queue a read and the write
+    model.dma_request(False, 1)
+    model.dma_request(False, 2)
+    model.run(10)
+    model.dma_request(False, 3)
+    model.dma_request(True, COMPLETION_ROW, new_line)
+    model.run(10)
+    if model.dma_offered or len(model.dma_buffer) != 2:
+        raise RuntimeError("the read and the write are not both in the DMA request buffer")
+
+    # A stream started now runs ahead of the held write
+    if read_row(model, COMPLETION_ROW) != old_line:
+        raise RuntimeError("a stream read row %d before its write was granted" % COMPLETION_ROW)
+
+    # Take the responses until the write's own
+    held[0] = False
+    while not any(kind == "written" for _, kind, _, _ in model.dma_log):
+        model.step()
+        if model.cycle > 5000:
+            raise RuntimeError("the write of row %d was never answered" % COMPLETION_ROW)
+    answered = [(kind, row) for _, kind, row, _ in model.dma_log if kind != "write"]
+    if answered != [("read", 1), ("read", 2), ("read", 3), ("written", COMPLETION_ROW)]:
+        raise RuntimeError("DMA responses out of request order: %s" % answered)
+    granted = next(edge for edge, kind, _, _ in model.dma_log if kind == "write")
+    response = next(edge for edge, kind, _, _ in model.dma_log if kind == "written")
+    if response <= granted:
+        raise RuntimeError("write of row %d answered before its grant" % COMPLETION_ROW)
+
+    # A stream started after the response reads the new line
+    if read_row(model, COMPLETION_ROW) != new_line:
+        raise RuntimeError("a stream started after the write's response missed the new line")
+    return granted, response
+
+
 # Predictions
 
 def main():
@@ -719,6 +798,10 @@ def main():
             missed.append("words_per_cycle_indirect at %d" % rob_entries)
         if latency > TARGET_LATENCY:
             missed.append("read_latency_cycles at %d" % rob_entries)
+
+    granted, response = run_write_completion()
+    print("DMA write behind a held read: granted at edge %d, answered at edge %d, "
+          "streams before and after the response read the old and the new line" % (granted, response))
 
     print()
     print("%-12s %-22s %-26s %s" % ("ROB_ENTRIES", "words_per_cycle_unit",

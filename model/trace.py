@@ -122,7 +122,7 @@ def simulate():
     for stream in range(STREAMS):
         for edge, k, *_ in model.port_log[stream]:
             events.append((edge, stream, k))
-    responses = [edge for edge, kind, *_ in model.dma_log if kind == "read"]
+    responses = [edge for edge, kind, *_ in model.dma_log if kind in ("read", "written")]
     events.extend((edge, 7, n) for n, edge in enumerate(responses))
     events.sort()
     return events, offers
