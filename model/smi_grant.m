@@ -285,7 +285,8 @@ begin
   end;
 
   -- DMA against every offered request, then cancel the stream grants
-  dma_grantable := dma_count > 0 & (dma_write[0] | response_free());
+  -- A write needs a free response entry as a read does, because it is answered too.
+  dma_grantable := dma_count > 0 & response_free();
   dma_grant := dma_grantable;
   if dma_grant then
     for s: stream_t do
@@ -352,10 +353,10 @@ begin
     end;
   end;
 
-  -- DMA response path
+  -- DMA response path, a write's response as late as a read line
   response_arrives := dma_bank_reg;
   dma_bank_reg := dma_sram;
-  dma_sram := dma_grant & !dma_write[0];
+  dma_sram := dma_grant;
 
   -- Retire granted entries
   for s: stream_t do

@@ -658,9 +658,9 @@ begin
 end;
 end;
 
--- The DMA takes every bank in one cycle
+-- The DMA takes every bank in one cycle, and a write is answered like a read
 rule "DMA granted"
-  !c_reset & dma_count > 0 & (dma_write[0] | dma_responses < RESPONSE_SLOTS) &
+  !c_reset & dma_count > 0 & dma_responses < RESPONSE_SLOTS &
   forall a: address_t do inbox[a].kind = IDLE end
 ==>
 begin
@@ -673,8 +673,8 @@ begin
     for a: address_t do
       assert memory[a] = shadow[a] "DMA line differs from the shadow";
     end;
-    dma_responses := dma_responses + 1;
   end;
+  dma_responses := dma_responses + 1;
   for i: 0..DMA_DEPTH-1 do
     if i + 1 < dma_count then
       dma_write[i] := dma_write[i + 1];
