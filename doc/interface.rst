@@ -49,9 +49,9 @@ port                    dir    width  meaning
 ``dma_req_write``       in     1      1 writes the line, 0 reads it
 ``dma_req_row``         in     8      row r of the request
 ``dma_req_data``        in     512    the line to write (ignored for a read)
-``dma_rsp_valid``       out    1      a read line is returned
-``dma_rsp_ready``       in     1      the DMA takes the line
-``dma_rsp_data``        out    512    the line, in request order
+``dma_rsp_valid``       out    1      a response is returned, one for every request
+``dma_rsp_ready``       in     1      the DMA takes the response
+``dma_rsp_data``        out    512    the line of a read (ignore it for a write)
 ======================  =====  =====  ====================================================
 
 APB3, pclk domain:
@@ -199,6 +199,24 @@ While a stream is still active from an earlier start (this can happen only
 after an APB reset, see Resets), the core holds the new start and takes it in
 the cycle after the old stream ends.
 
+DMA line transfers
+------------------
+
+The DMA port holds two requests and two responses. It takes a request while
+one of its request entries is free, and it returns exactly one response for
+every request, in request order. A read's response carries the line. A
+write's response carries no data and is returned once the line is in the
+scratchpad. The handshake on ``dma_req`` only tells you that the block holds
+the request, and a request is done when its response is taken.
+
+A request is performed only when a response entry is free for it, a write as
+well as a read. With ``dma_rsp_ready`` held low, an accepted write can
+therefore wait for any time behind earlier requests, and a stream that you
+start meanwhile can read the row as it was before the write. A stream whose
+START completes after the write's response was taken reads the written line,
+except for words that a write stream writes after the DMA write. So wait for
+the write's response before you start a stream on the row.
+
 Throughput
 ----------
 
@@ -227,7 +245,11 @@ DMA line access and a stream access on one row     order free; the DMA access ta
                                                    wholly before or wholly after it
 two DMA requests                                   performed in request order; a read after a write
                                                    of the same row returns the written line
-DMA read responses                                 returned in request order
+DMA responses                                      one for each read and each write, returned in
+                                                   request order
+a stream started after a DMA write's response      the stream reads the written line, or a later
+                                                   write stream's word
+a stream started before a DMA write's response     order free; each word is the old or the new one
 source and consumer of an indirect pair            the source's k-th word is the consumer's k-th
                                                    offset; the source's port stays silent
 a START during the core reset                      refused (rule 5), or, if accepted before the APB
@@ -254,9 +276,10 @@ Core reset (``rst_core_n`` low)
    Every stream, window, ROB, the scheduler and the DMA buffers are cleared.
    The scratchpad contents are kept. While the reset lasts, ``rd<i>_valid``,
    ``wr<i>_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` are low, so no
-   transfer is accepted or offered. A line held in the DMA response buffer is
-   dropped. Once the pclk side has seen the reset, every stream reads idle
-   (BUSY 0, CLAIMED 0) and a START is refused. A START that the pclk side
+   transfer is accepted or offered. A response held in the DMA response
+   buffer is dropped, and a DMA write whose response was not taken may or may
+   not have reached the scratchpad. Once the pclk side has seen the reset,
+   every stream reads idle (BUSY 0, CLAIMED 0) and a START is refused. A START that the pclk side
    accepted but had not yet seen active when the reset arrived sets ABORTED
    for that stream. This includes a stream that the core had taken up to about
    two pclk cycles before the reset, because the pclk side sees the active

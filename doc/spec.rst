@@ -144,9 +144,9 @@ In each cycle it performs four steps.
 #. The bank of each offered entry is decoded from ``A[2:0]``.
 #. Each bank grants the oldest stream that offers it an entry.
 #. The DMA request at the head of its buffer wins instead when it is older than
-   every offered stream request and, for a read, a response buffer entry is
-   free. It then takes row r of all eight banks, and every stream grant of the
-   cycle is cancelled.
+   every offered stream request and a response buffer entry is free, for a
+   write as well as a read. It then takes row r of all eight banks, and every
+   stream grant of the cycle is cancelled.
 
 The offers and the pairwise contests between them depend only on the windows
 and the age matrix, so the scheduler decides them one cycle ahead, from the
@@ -180,8 +180,8 @@ window as edge 0. X is granted at or before edge
    ``T_stream = W*S + 1 = 25``
 
 and a DMA request is granted within ``D*(W*S + 1) = 50`` cycles of entering
-the DMA request buffer, counting only cycles in which a DMA read has a free
-response entry. The argument has three steps.
+the DMA request buffer, counting only cycles in which a response entry is
+free. The argument has three steps.
 
 #. The globally oldest stream entry E is never blocked. It is the oldest entry
    of its own window, so it is eligible, and no older entry of another stream
@@ -229,7 +229,9 @@ edge  event
 
 A write is done at edge 1, when the SRAM captures address, data and write
 enable. A DMA read line is captured by the eight bank read registers at edge 2
-and written into the DMA response buffer at edge 3.
+and written into the DMA response buffer at edge 3. A DMA write's response
+enters the response buffer at edge 3 as well, through two flops that delay its
+grant, so that responses keep request order without a tag.
 
 The macro reads before it writes, and its model drives unknown data after a
 cycle without chip enable. A bank read register therefore loads only when its
@@ -289,10 +291,21 @@ DMA line port
 The DMA port (``smi_dma``) has a two-entry request buffer and a two-entry
 response buffer, each entry a full line. Only the head of the request buffer
 competes for the banks, so requests are performed in order and a read after a
-write of the same row returns the written line. A read reserves a response
-entry when it is granted, and responses leave in request order. A DMA grant
-takes all eight banks in one cycle, so a line read sees each stream write
-wholly before or wholly after it.
+write of the same row returns the written line. Every request reserves a
+response entry when it is granted, and responses leave in request order. A
+read's response carries its line. A write's response leaves the entry's line
+as it was, because the DMA ignores its data, so only the valid bit and the
+pointers move for it. A DMA grant takes all eight banks in one cycle, so a
+line read sees each stream write wholly before or wholly after it.
+
+The write response is the DMA's only sign that a line has reached the banks.
+Only the head of the request buffer has an age, so nothing orders a stream
+behind a write that waits in the second entry. With ``dma_rsp_ready`` low and
+both response entries full, a read at the head waits, and the write behind it
+waits too. A stream started on that row then reads the old line. The DMA must
+therefore wait for the write's response before a stream is started on the
+row. A write needs a free response entry to win, because its response enters
+the buffer three edges after the grant and cannot wait there.
 
 Registers
 ---------
@@ -708,6 +721,8 @@ shadow of the scratchpad. Its runs cover:
 * a start during the other domain's reset
 * DMA traffic against streams, and DMA back-pressure held across a core reset
   with both response entries full
+* a DMA write held behind a read with both response entries full, and a read
+  stream on its row started before and after the write's response
 * back-pressure on every port
 * a write stream with repeated addresses (stride 0), and DMA writes to rows
   never written
