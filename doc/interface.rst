@@ -215,7 +215,9 @@ therefore wait for any time behind earlier requests, and a stream that you
 start meanwhile can read the row as it was before the write. A stream whose
 START completes after the write's response was taken reads the written line,
 except for words that a write stream writes after the DMA write. So wait for
-the write's response before you start a stream on the row.
+the write's response before you start a stream on the row. A core reset drops
+every request and response that the port holds, and a write whose response
+you had not taken may or may not have reached the scratchpad.
 
 Throughput
 ----------
@@ -276,10 +278,9 @@ Core reset (``rst_core_n`` low)
    Every stream, window, ROB, the scheduler and the DMA buffers are cleared.
    The scratchpad contents are kept. While the reset lasts, ``rd<i>_valid``,
    ``wr<i>_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` are low, so no
-   transfer is accepted or offered. A response held in the DMA response
-   buffer is dropped, and a DMA write whose response was not taken may or may
-   not have reached the scratchpad. Once the pclk side has seen the reset,
-   every stream reads idle (BUSY 0, CLAIMED 0) and a START is refused. A START that the pclk side
+   transfer is accepted or offered. A line held in the DMA response buffer is
+   dropped. Once the pclk side has seen the reset, every stream reads idle
+   (BUSY 0, CLAIMED 0) and a START is refused. A START that the pclk side
    accepted but had not yet seen active when the reset arrived sets ABORTED
    for that stream. This includes a stream that the core had taken up to about
    two pclk cycles before the reset, because the pclk side sees the active
