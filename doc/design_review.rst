@@ -187,3 +187,38 @@ only when that run is recorded under ``runs/`` and passes.
      - Sign-off power and static IR drop checks.
      - Open until the sign-off power and IR drop checks run on the routed
        database.
+
+Second review
+-------------
+
+The plan was reviewed again in the same way. Its findings are listed here with
+the same columns, and each fix is part of the specification as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 6 26 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - S1
+     - With ``dma_rsp_ready`` low and both response entries full, a DMA read
+       waits at the head of the request buffer and a write to row 5 is
+       accepted into the second entry. The DMA takes the handshake as the end
+       of the write, and rd0 is started on row 5. Only the head has an age, so
+       rd0 reads row 5 before the write and the array gets the old line. No
+       response or status tells the DMA when the write is done.
+     - high
+     - Every DMA write gets its own response on ``dma_rsp``, in request
+       order and after its grant, with the data ignored. A write, like a read,
+       wins only with a free response entry. A stream started after the
+       write's response reads the new line.
+     - Bench ``test=dma``: rd0 started while the write waits must read the
+       old line, and rd0 started after the write's response the new one. The
+       reference model's check of the same case and the port trace.
+     - Failed on commit 1f74718, where no write response came. Passed on
+       commit f8416d3 with every bench run, the reference model and
+       ``make model``, as recorded in *DMA write responses*.

@@ -6,8 +6,8 @@ cycle at a time and predicts the three workload figures. The two Murphi
 models check the scheduler tables cycle by cycle (``model/smi_grant.m``) and
 the messages between the units and the clock domains
 (``model/smi_protocol.m``). You can repeat every run below with
-``make -C model model``, which took 7 min 4 s on two threads and writes its
-logs to ``build/model``. It needs the Debian package ``rumur``.
+``make -C model model``, which took 5 min 12 s on two threads at commit
+f8416d3 and writes its logs to ``build/model``. It needs the Debian package ``rumur``.
 
 Predictions
 -----------
@@ -64,6 +64,13 @@ completes at edge 0. Its first word loads the read port register at edge 9,
 and every word takes 5 cycles from window to port. The read data equal the
 scratchpad.
 
+The run also holds a DMA write to row 5 behind a read that waits for a
+response entry, with ``dma_rsp_ready`` low until both entries hold read
+lines. A read stream started while the write waits reads the old line. Once
+the responses are taken, the write is granted at edge 37 and answered at edge
+40, after the three reads ahead of it, and a read stream started after its
+response reads the new line.
+
 Model decisions
 ---------------
 
@@ -78,8 +85,9 @@ follows.
 * A source's read port register feeds its consumer. The consumer enqueues at
   the edge after the index word reaches that register.
 * The DMA head takes its age when it becomes the head, behind the stream
-  entries of the same edge. A DMA read fills the response buffer three edges
-  after its grant, and its response slot is counted from the grant. The DMA
+  entries of the same edge. Every DMA request, a write as well as a read,
+  fills the response buffer three edges after its grant, and its response
+  slot is counted from the grant. A write's response carries no line. The DMA
   head does not block a stream pick.
 * Throughput counts stream grants at the banks, index reads included. The
   testbench counts at the ports, which differs only by the words in flight.
@@ -98,7 +106,7 @@ head, which is SW in all. Every later request is younger, because entries of
 one edge are ordered by stream index and a DMA request takes its age when it
 becomes the head. In every cycle the oldest grantable request is granted. It
 is never blocked, so it is its stream's pick and wins its bank, and the DMA
-wins only when it is older than every pick. A DMA read without a free
+wins only when it is older than every pick. A DMA request without a free
 response slot is not grantable, but it blocks no stream pick. So in every
 cycle that a request waits, an older request is served.
 
@@ -115,9 +123,9 @@ Each verifier was generated with ``rumur --threads 2 --pack-state off
 =====================  =====================================  ==========  =============  ======  ==============
 model                  configuration                          states      rules fired    time    result
 =====================  =====================================  ==========  =============  ======  ==============
-``smi_grant.m``        3 streams, windows of 2, 2 banks        1,245,730   5,783,285      153 s   no error found
-``smi_protocol.m``     streams of 2 words, no resets           2,901,768   14,475,442     77 s    no error found
-``smi_protocol.m``     streams of 1 word, up to 3 resets       5,557,074   31,374,533     132 s   no error found
+``smi_grant.m``        3 streams, windows of 2, 2 banks        929,030     4,327,413      101 s   no error found
+``smi_protocol.m``     streams of 2 words, no resets           2,901,768   14,278,240     60 s    no error found
+``smi_protocol.m``     streams of 1 word, up to 3 resets       5,557,074   30,771,868     112 s   no error found
 =====================  =====================================  ==========  =============  ======  ==============
 
 The grant model steps the tables in two rules per cycle. The first works from
@@ -207,11 +215,13 @@ grant model: the DMA wins without the age compare                        a reque
 grant model: a DMA grant does not cancel the stream grants               two grants in one bank
 grant model: each bank grants the lowest stream index                    a request waited while nothing older was served
 grant model: youngest entry first, no dependency bits or progress check  write passed an older write to the same address
+grant model: a DMA write wins without a free response entry              DMA response buffer overflow
+protocol model: a DMA write wins without a free response entry           write of out-of-range value into dma_responses
 protocol model (resets): the core ignores the answer phase               core took a start that was not accepted
 =======================================================================  ===============================================
 
 Removing the dependency bits alone breaks nothing (1,245,730 states, no
-error). Under the stream pick rule a younger entry of a stream is unblocked
+error, with the DMA rule before writes needed a response entry). Under the stream pick rule a younger entry of a stream is unblocked
 only if every older entry of that stream in the same bank is unblocked too,
 and the pick takes the oldest unblocked entry, so a write never passes an
 older write to the same address even without the bits. The bits matter only
