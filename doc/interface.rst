@@ -69,7 +69,7 @@ port                    dir    width  meaning
 ``prdata``              out    32     read data, valid in the access phase
 ``pready``              out    1      high in every access phase, low during the APB reset
 ``pslverr``             out    1      the access was refused (see the refusal rules)
-``irq``                 out    1      level interrupt, high while any enabled DONE bit is set
+``irq``                 out    1      level interrupt, high while any enabled DONE or ABORTED bit is set
 ======================  =====  =====  ====================================================
 
 Clock, reset and test:
@@ -120,7 +120,7 @@ Global registers:
 ======  ==========  ======  =========================================================
 offset  name        access  fields
 ======  ==========  ======  =========================================================
-0x200   IRQ_ENABLE  RW      [5:0] one enable for each stream's DONE bit
+0x200   IRQ_ENABLE  RW      [5:0] one enable for each stream's DONE and ABORTED bits
 0x204   DONE_ALL    R/W1C   [5:0] DONE of streams 0 to 5, [13:8] ABORTED of 0 to 5
 0x208   BUSY_ALL    RO      [5:0] BUSY of streams 0 to 5, [13:8] CLAIMED of 0 to 5
 0x20C   CONFIG      RO      [7:0] ROB_ENTRIES, [11:8] 6 (streams), [15:12] 8 (banks)
@@ -232,6 +232,8 @@ source and consumer of an indirect pair            the source's k-th word is the
                                                    offset; the source's port stays silent
 a START during the core reset                      refused (rule 5), or, if accepted before the APB
                                                    side saw the reset, reported as ABORTED
+a stream's end and a core reset                    DONE if the APB side saw the end before the reset,
+                                                   else ABORTED, never both and never neither
 descriptor writes during the core reset            accepted unless the stream reads BUSY
 any access during the APB reset                    not taken: ``pready`` stays low
 =================================================  ==================================================
@@ -256,18 +258,21 @@ Core reset (``rst_core_n`` low)
    ``wr<i>_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` are low, so no
    transfer is accepted or offered. A line held in the DMA response buffer is
    dropped. Once the pclk side has seen the reset, every stream reads idle
-   (BUSY 0, CLAIMED 0) and a START is refused. A START that the pclk side
-   accepted but had not yet seen active when the reset arrived sets ABORTED
-   for that stream. This includes a stream that the core had taken up to about
-   two pclk cycles before the reset, because the pclk side sees the active
-   level only through its synchronizer. A stream that the pclk side had seen
-   active ends without DONE and without ABORTED. The ports accept transfers again in the first cycle after the
-   synchronized reset ends, and the APB side accepts a START again once it
-   has seen the reset end, at most eight pclk cycles later.
+   (BUSY 0, CLAIMED 0) and a START is refused. Every START that the pclk side
+   had accepted and whose end it had not yet seen sets ABORTED for its stream,
+   whether the core had taken it or not, and ``irq`` rises if IRQ_ENABLE has
+   the stream's bit. A stream whose end the pclk side had already seen keeps
+   DONE. A source serving a consumer sets neither bit, since its consumer
+   reports the pair. A stream started before the last APB reset also sets
+   neither, because that reset cleared its status. The ports accept transfers
+   again in the first cycle after the synchronized reset ends, and the APB
+   side accepts a START again once it has seen the reset end, at most eight
+   pclk cycles later.
 
 APB reset (``presetn`` low)
    Every APB register is cleared and ``pready`` is low. A stream already
-   running goes on to its end, but its DONE bit is not set. A START accepted
+   running goes on to its end, but neither its DONE nor its ABORTED bit is
+   set, even if a core reset cuts it short. A START accepted
    before the reset is taken by the core if its request has crossed, which
    with the functional clocks it always has, and then runs in the same way.
    For a few pclk cycles after the reset ends the APB side also refuses a

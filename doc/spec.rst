@@ -373,9 +373,12 @@ Core reset alone
    The core clears every stream, window, ROB, the scheduler and the DMA
    buffers. The SRAM contents are kept. While the reset lasts, every compute
    and DMA port holds valid and ready low. Once the pclk side has seen the
-   reset, it reads every stream as idle and refuses a start with ``PSLVERR``. A
-   start that the pclk side accepted but the core had not taken is reported as
-   ABORTED in that stream's status. The ports accept transfers again in the
+   reset, it reads every stream as idle and refuses a start with ``PSLVERR``.
+   Every start whose end the pclk side has not seen is reported as ABORTED,
+   whether the core had taken it or not, and raises ``irq`` if enabled. The
+   pclk side cannot tell reliably whether the core had taken a start, because
+   a stream cut short a few clk_core cycles after its take may never show as
+   active through the synchronizer. The ports accept transfers again in the
    first cycle after the synchronized reset ends.
 
 APB reset alone

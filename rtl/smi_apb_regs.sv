@@ -204,7 +204,7 @@ module smi_apb_regs #(
         end
     end
 
-    assign irq = |(done & irq_enable);
+    assign irq = |((done | aborted) & irq_enable);
 
     // Read back
     always_comb begin

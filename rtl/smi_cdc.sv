@@ -36,7 +36,6 @@ module smi_cdc (
     // Handshake state of both halves
     logic [5:0] request_toggle;
     logic [5:0] ack_seen;
-    logic [5:0] seen_active;
     logic [5:0] pending;
     logic       apb_hold;
     logic       apb_phase;
@@ -118,28 +117,13 @@ module smi_cdc (
         end
     end
 
-    // Note whether pclk saw each pending start running.
-    // A start cut short by a core reset is reported as aborted only when pclk never saw it running.
-    always_ff @(posedge pclk) begin
-        if (apb_rst) begin
-            seen_active <= '0;
-        end else begin
-            for (int s = 0; s < 6; s++) begin
-                if (start_accept[s]) begin
-                    seen_active[s] <= 1'b0;
-                end else if (active_pclk[s]) begin
-                    seen_active[s] <= 1'b1;
-                end
-            end
-        end
-    end
-
-    // Report ends, aborts and BUSY
+    // Report ends, aborts and BUSY.
+    // A core reset aborts every start whose end this side has not seen, taken by the core or not.
     logic pclk_quiet;
     assign pclk_quiet = apb_rst | apb_hold | core_hold_pclk;
 
     assign done_event      = pclk_quiet ? '0 : pending & (ack_pclk ^ ack_seen);
-    assign abort_event     = (core_hold_pclk & ~apb_rst & ~apb_hold) ? pending & ~seen_active : '0;
+    assign abort_event     = (core_hold_pclk & ~apb_rst & ~apb_hold) ? pending : '0;
     assign stream_busy     = core_hold_pclk ? '0 : pending | active_pclk;
     assign core_reset_seen = core_hold_pclk;
     assign start_blocked   = core_hold_pclk | apb_hold;

@@ -384,6 +384,7 @@ module brenta_smi_tb;
   bit run_serving [STREAMS];
   bit run_killed [STREAMS];
   bit run_expect_done [STREAMS];
+  bit run_either [STREAMS];
   longint run_length [STREAMS];
   longint run_words [STREAMS];
   longint first_word_cycle [STREAMS];
@@ -653,9 +654,19 @@ module brenta_smi_tb;
     end
   endfunction
 
+  // A stream cut short reads ABORTED. One that ended at its port shortly before reads DONE or ABORTED,
+  // depending on whether the APB side saw its end before the reset.
+  localparam int RECENT_END_CYCLES = 200;
+
   function automatic void apply_core_reset();
     for (int s = 0; s < STREAMS; s++) begin
       if (run_active[s] || run_serving[s]) begin
+        if (run_expect_done[s]) model_aborted[s] = 1'b1;
+        run_killed[s] = 1'b1;
+        run_expect_done[s] = 1'b0;
+      end else if (run_started[s] && run_expect_done[s] && last_word_cycle[s] >= 0
+                   && cycle - last_word_cycle[s] < RECENT_END_CYCLES) begin
+        run_either[s] = 1'b1;
         run_killed[s] = 1'b1;
         run_expect_done[s] = 1'b0;
       end
@@ -1094,6 +1105,15 @@ module brenta_smi_tb;
       end
       run_started[s] = 1'b0;
     end
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!run_either[s]) continue;
+      if (done[s] === done[8 + s])
+        fail($sformatf("%s: stream %0d ended at a core reset with DONE %0d and ABORTED %0d, expected exactly one",
+                       what, s, done[s], done[8 + s]));
+      model_done[s] = done[s];
+      model_aborted[s] = done[8 + s];
+      run_either[s] = 1'b0;
+    end
     if (done[13:8] !== model_aborted)
       fail($sformatf("%s: ABORTED bits read %b, expected %b", what, done[13:8], model_aborted));
   endfunction
@@ -1117,8 +1137,9 @@ module brenta_smi_tb;
   endtask
 
   function automatic void check_irq_level(logic [31:0] done, string what);
-    if (irq !== |(done[5:0] & model_irq_enable))
-      fail($sformatf("%s: irq %0d with DONE %b and IRQ_ENABLE %b", what, irq, done[5:0], model_irq_enable));
+    if (irq !== |((done[5:0] | done[13:8]) & model_irq_enable))
+      fail($sformatf("%s: irq %0d with DONE %b, ABORTED %b and IRQ_ENABLE %b", what, irq, done[5:0], done[13:8],
+                     model_irq_enable));
   endfunction
 
   task automatic check_irq(input string what);
@@ -1391,6 +1412,61 @@ module brenta_smi_tb;
     note($sformatf("%s: fresh START of stream %0d completed", what, s));
   endtask
 
+  // Hold one write stream half way through its words across a core reset alone. The stream must read
+  // ABORTED, not DONE, and raise irq, and a fresh START must then run to its end.
+  task automatic abort_half_written_stream();
+    note("core reset with wr0 half way through 100 words");
+    clear_status();
+    reg_write(REG_IRQ_ENABLE, 32'h10);
+    program_stream(4, 32'h0, 1300, loop_word(100, 1));
+    wr_mode[0] = OFFER_ALWAYS;
+    start_stream(4);
+    wait (run_words[4] >= 50);
+    wr_mode[0] = OFFER_OFF;
+    wait_core(20);
+    core_reset_pulse(2);
+    wait_pclk(16);
+    check_aborted(4, 1'b1, "wr0 cut short by a core reset");
+    check_irq("wr0 cut short by a core reset");
+    if (!irq) fail("irq low with ABORTED of stream 4 set and enabled");
+    reg_write(12'(64 * 4) + REG_STATUS, 32'h4);
+    check_irq("ABORTED of stream 4 cleared");
+    wr_mode[0] = OFFER_RANDOM;
+    start_stream(4);
+    wait_idle(6'b010000, 8, "wr0 after its aborted START");
+    check_irq("wr0 after its aborted START");
+    clear_status();
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Let the core reset act offset clk_core edges after the completing edge of a START, for offsets on
+  // both sides of the edge at which the core takes it. Each START must read ABORTED, whether or not the
+  // core took it and whether or not the APB side saw it active.
+  task automatic abort_around_take();
+    note("core reset at each edge from 3 to 11 after a START of stream 3");
+    rd_mode[3] = READY_LOW;
+    program_stream(3, 32'h0, 1500, loop_word(50, 1));
+    reg_write(REG_IRQ_ENABLE, 32'h08);
+    for (int offset = 0; offset <= 8; offset++) begin
+      wait_pclk(2);
+      start_stream(3);
+      repeat (offset) @(posedge clk_core);
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      @(negedge clk_core);
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+      wait_pclk(16);
+      check_aborted(3, 1'b1, $sformatf("core reset at edge %0d after a START", offset + 3));
+      check_irq($sformatf("core reset at edge %0d after a START", offset + 3));
+      clear_status();
+      run_started[3] = 1'b0;
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    rd_mode[3] = READY_RANDOM;
+    restart_after_resets(3, "after the resets around a take");
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] busy;
     bit accepted;
@@ -1481,7 +1557,7 @@ module brenta_smi_tb;
     wait_pclk(20);
     reg_read(REG_BUSY_ALL, busy);
     if (busy[13:0] != 14'b0) fail($sformatf("BUSY_ALL reads %h after the reset pulse", busy));
-    reg_expect(REG_DONE_ALL, 32'h24, 32'h3F3F, "DONE kept through the reset pulse");
+    reg_expect(REG_DONE_ALL, {18'd0, model_aborted, 8'h24}, 32'h3F3F, "DONE kept through the reset pulse");
     wait_core(300);
     dma_queue.delete();
     wait_dma("after the reset pulse");
@@ -1539,9 +1615,13 @@ module brenta_smi_tb;
     start_stream(3);
     wait_pclk(8);
     core_reset_pulse(2);
-    expect_no_run(3, 1'b0, "stream 3 seen active before the second core reset");
+    expect_no_run(3, 1'b1, "stream 3 seen active before the second core reset");
     restart_after_resets(3, "after two far core resets");
     read_back(0, ROWS - 1, "after the reset pulse");
+
+    // Every START cut short by a core reset reads ABORTED
+    abort_half_written_stream();
+    abort_around_take();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2025,7 +2105,7 @@ module brenta_smi_tb;
     program_stream(0, 32'h0, 1000, loop_word(5, 3), loop_word(4, 1));
     start_stream(1);
     wait_idle(6'h03, 8, "stream 1 indexed by stream 0");
-    reg_expect(REG_DONE_ALL, 32'h02, 32'h3F3F, "pair after the refusals");
+    reg_expect(REG_DONE_ALL, {18'd0, model_aborted, 8'h02}, 32'h3F3F, "pair after the refusals");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2389,6 +2469,7 @@ module brenta_smi_tb;
       run_killed[s] = 1'b0;
       run_indirect[s] = 1'b0;
       run_expect_done[s] = 1'b0;
+      run_either[s] = 1'b0;
       run_words[s] = 0;
       run_length[s] = 0;
       run_source[s] = 0;
