@@ -4,12 +4,12 @@ SIGNOFF_CONFIG := signoff/brenta_smi.toml
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: test test-function test-flow test-early test-scripts model lint synth floorplan place cts route finish signoff scripts clean
+.PHONY: test test-function test-flow test-early test-scripts test-crossing model lint synth floorplan place cts route finish signoff scripts clean
 
-# CI entry point: the testbench and the flow side by side, then the checks on the placement
+# CI entry point: the testbench and the flow side by side, then the crossing sweep and the checks on the placement
 test:
 	$(MAKE) -j2 test-function test-flow
-	$(MAKE) test-early test-scripts
+	$(MAKE) test-crossing test-early test-scripts
 
 # Run the testbench, coverage and mutants through sign-off
 # Mutants run on one core: with several, the check once stopped with 'Text file busy' while it
@@ -17,6 +17,10 @@ test:
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/function
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 1 --out build/signoff/mutants
+
+# Sweep the order in which the synchronized handshake signals arrive
+test-crossing:
+	tests/crossing/run.sh build/crossing
 
 # Run the flow through detailed placement with its checks
 test-flow:

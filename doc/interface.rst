@@ -265,9 +265,9 @@ Core reset (``rst_core_n`` low)
    DONE. A source serving a consumer sets neither bit, since its consumer
    reports the pair. A stream started before the last APB reset also sets
    neither, because that reset cleared its status. The ports accept transfers
-   again in the first cycle after the synchronized reset ends, and the APB
-   side accepts a START again once it has seen the reset end, at most eight
-   pclk cycles later.
+   again in the first cycle after the synchronized reset ends. The APB side
+   accepts a START again at most nine pclk cycles after ``rst_core_n`` rises,
+   or eleven if synchronizers resolve an edge late.
 
 APB reset (``presetn`` low)
    Every APB register is cleared and ``pready`` is low. A stream already

@@ -369,6 +369,25 @@ an answer left over from an earlier reset can release a later hold, and a
 start that the APB side has reported as ABORTED still runs. The protocol
 model found this with two core resets in a row and a START between them.
 
+Each signal of a handshake passes its own synchronizer, and any of them can
+resolve one receiving edge later than the others, so neither side may rely on
+the order in which the other side's changes arrive. From pclk to the core the
+order holds by timing. The pclk side changes its request toggles at least one
+pclk period after its hold and before its answer, and the core sees each change
+within three of its own cycles. From the core to pclk the changes are only one
+clk_core cycle apart, so the design does not depend on their order:
+
+* The core keeps its acknowledge toggles through a core reset until pclk has
+  answered the hold, and clears them as it releases the hold.
+* After either hold, the pclk side takes no completion and accepts no START
+  until it has seen every acknowledge toggle at 0.
+
+Without the first rule, a core reset during the second start of a stream
+(request 0, acknowledge 1) clears the acknowledge, which can reach pclk ahead
+of the hold and set DONE for a stream that was cut short. Without the second,
+a toggle still on its way when the hold ends reads as the end of the next
+start.
+
 Core reset alone
    The core clears every stream, window, ROB, the scheduler and the DMA
    buffers. The SRAM contents are kept. While the reset lasts, every compute
@@ -719,7 +738,11 @@ shadow of the scratchpad. Its runs cover:
 
 The workload run also gives the switching activity for power. A four-state
 simulation checks that no control output is unknown after reset, and a scan
-shift simulation runs through every chain.
+shift simulation runs through every chain. A separate crossing testbench
+(``make test-crossing``) drives the APB side and the crossing alone, delays
+every set of synchronized signals by one receiving edge over a range of reset
+phases, and checks the status, the takes and the interrupt after each reset of
+either domain.
 
 Two Murphi models check the protocol ahead of the RTL. The message model covers
 the scheduler, windows, ROB and DMA with two streams, two banks, windows of two

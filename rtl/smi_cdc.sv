@@ -37,6 +37,7 @@ module smi_cdc (
     logic [5:0] request_toggle;
     logic [5:0] ack_seen;
     logic [5:0] pending;
+    logic       ack_settling;
     logic       apb_hold;
     logic       apb_phase;
     logic       apb_answer;
@@ -117,16 +118,27 @@ module smi_cdc (
         end
     end
 
+    // Wait after either hold until every acknowledge toggle reads 0.
+    // The core clears its toggles only once this side holds, so the cleared value can arrive in any order
+    // with the hold and the answer, and a stale 1 would read as the end of the next start.
+    always_ff @(posedge pclk) begin
+        if (apb_rst || apb_hold || core_hold_pclk) begin
+            ack_settling <= 1'b1;
+        end else if (ack_pclk == '0) begin
+            ack_settling <= 1'b0;
+        end
+    end
+
     // Report ends, aborts and BUSY.
     // A core reset aborts every start whose end this side has not seen, taken by the core or not.
     logic pclk_quiet;
-    assign pclk_quiet = apb_rst | apb_hold | core_hold_pclk;
+    assign pclk_quiet = apb_rst | apb_hold | core_hold_pclk | ack_settling;
 
     assign done_event      = pclk_quiet ? '0 : pending & (ack_pclk ^ ack_seen);
     assign abort_event     = (core_hold_pclk & ~apb_rst & ~apb_hold) ? pending : '0;
     assign stream_busy     = core_hold_pclk ? '0 : pending | active_pclk;
     assign core_reset_seen = core_hold_pclk;
-    assign start_blocked   = core_hold_pclk | apb_hold;
+    assign start_blocked   = core_hold_pclk | apb_hold | ack_settling;
 
     // Synchronize the pclk half into clk_core
     logic [5:0] request_core;
@@ -147,11 +159,14 @@ module smi_cdc (
     );
 
     // Handshake with pclk after a core reset
+    logic core_release;
+    assign core_release = core_hold & ~core_rst & (apb_answer_core == core_phase);
+
     always_ff @(posedge clk_core) begin
         if (core_rst) begin
             core_hold  <= 1'b1;
             core_phase <= ~apb_answer_core;
-        end else if (core_hold && apb_answer_core == core_phase) begin
+        end else if (core_release) begin
             core_hold  <= 1'b0;
         end
     end
@@ -200,11 +215,12 @@ module smi_cdc (
     end
 
     // Acknowledge each stream's end.
-    // ack_toggle clears on core_hold, one edge after core_rst, so that pclk sees the hold before the change.
+    // A core reset leaves ack_toggle as it is until pclk has answered the hold, and clears it as the hold
+    // is released. Cleared any earlier, it could reach pclk ahead of the hold and read as a stream's end.
     always_ff @(posedge clk_core) begin
-        if (core_hold || apb_hold_core) begin
+        if (core_release || apb_hold_core) begin
             ack_toggle <= '0;
-        end else begin
+        end else if (!core_hold) begin
             for (int s = 0; s < 6; s++) begin
                 if (done[s] && !core_rst) begin
                     ack_toggle[s] <= request_seen[s];
