@@ -174,9 +174,10 @@ side refuses:
 6. any access to an address that is not listed.
 
 BUSY reads 1 from the pclk edge that accepts a START until the pclk side has
-seen the stream end, and while the stream serves as a source. A START is
-accepted only when the write's bit 0 is set. A START write with bit 0 clear
-does nothing and is not refused.
+seen the stream end, and while the stream serves as a source. After an APB
+reset it also reads 1 for as long as the core still runs a stream that was
+started before the reset. A START is accepted only when the write's bit 0 is
+set. A START write with bit 0 clear does nothing and is not refused.
 
 Timing of a start
 -----------------
@@ -195,9 +196,9 @@ read latency, from the edge that writes a request into the window to the edge
 that loads the read port register, is 5 cycles. The testbench measures it as
 (the edge at which ``rd<i>_valid`` rises) minus 4.
 
-While a stream is still active from an earlier start (this can happen only
-after an APB reset, see Resets), the core holds the new start and takes it in
-the cycle after the old stream ends.
+A stream that the core still runs reads BUSY, also after an APB reset, so a
+START of it is refused under rule 2 and never waits for the stream to end.
+Write the descriptor and the START again once BUSY reads 0.
 
 Throughput
 ----------
@@ -272,14 +273,14 @@ Core reset (``rst_core_n`` low)
 APB reset (``presetn`` low)
    Every APB register is cleared and ``pready`` is low. A stream already
    running goes on to its end, but neither its DONE nor its ABORTED bit is
-   set, even if a core reset cuts it short. A START accepted
-   before the reset is taken by the core if its request has crossed, which
-   with the functional clocks it always has, and then runs in the same way.
-   For a few pclk cycles after the reset ends the APB side also refuses a
-   START, which cannot be seen in practice because every COUNT is then 0
-   (rule 3). BUSY reads 1 while
-   the core still reports the stream active, so a START of that stream is
-   refused until it ends.
+   set, even if a core reset cuts it short. A START accepted before the reset
+   is taken by the core if its request has crossed, which with the functional
+   clocks it always has, and then runs in the same way. For a few pclk cycles
+   after the reset ends the APB side also refuses a START, which cannot be
+   seen in practice because every COUNT is then 0 (rule 3). BUSY reads 1
+   while the core still reports the stream active, so writes to that stream's
+   descriptor and its START are refused (rules 1 and 2) until it ends. Once
+   BUSY reads 0, write the descriptor and then the START.
 
 A reset of one domain never disturbs transfers of the other domain's ports
 beyond what is listed above.

@@ -339,8 +339,10 @@ The descriptor fields cross without a synchronizer. They are stable when the
 core captures them because the pclk side refuses every descriptor write while
 the stream reads BUSY, and BUSY is set at the edge that accepts the start. BUSY
 reads true while the request and completion toggles differ or the synchronized
-active level is set. The core holds a start event for a stream that is still
-active until that stream ends, and only then captures the descriptor.
+active level is set, so a START of a stream that the core still runs is
+refused, also after an APB reset. The core also holds a start for a stream
+that is still active until that stream ends, and only then captures the
+descriptor.
 
 Synchronizer stages carry no reset, so a synchronized level stays true through
 a reset of the receiving side. Without this, an APB reset would clear the
@@ -404,7 +406,8 @@ APB reset alone
    The pclk side clears the descriptors and status, and the APB port accepts
    nothing while the reset lasts (``pready`` low). A running stream goes on to
    its end without reporting completion. The synchronized active level keeps
-   BUSY true until it ends, and a new start of that stream waits for it.
+   BUSY true until it ends, so writes to its descriptor and a new start of it
+   are refused until then.
 
 Scan and clock gating
 ---------------------
