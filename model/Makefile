@@ -7,9 +7,9 @@ RUMUR ?= rumur
 THREADS := 2
 LIMIT := 300
 
-.PHONY: model predictions grant protocol protocol-resets
+.PHONY: model predictions grant protocol protocol-resets protocol-dma-reset
 
-model: predictions grant protocol protocol-resets
+model: predictions grant protocol protocol-resets protocol-dma-reset
 	@echo "model: all checks passed"
 
 $(OUT):
@@ -38,10 +38,19 @@ grant: | $(OUT)
 protocol: | $(OUT)
 	$(call verify,smi_protocol,$(ROOT)/model/smi_protocol.m)
 
-# Resets of either domain, with one-word streams to keep the state count down
+# Resets of either domain, with one-word streams and no DMA requests to keep the state count down
 protocol-resets: | $(OUT)
-	sed -e 's/^  RESETS: 0;/  RESETS: 3;/' -e 's/^  LENGTH: 2;/  LENGTH: 1;/' \
+	sed -e 's/^  RESETS: 0;/  RESETS: 3;/' -e 's/^  LENGTH: 2;/  LENGTH: 1;/' -e 's/^  DMA_REQUESTS: true;/  DMA_REQUESTS: false;/' \
 	  $(ROOT)/model/smi_protocol.m > $(OUT)/smi_protocol_resets.m
 	@grep -q '^  RESETS: 3;' $(OUT)/smi_protocol_resets.m && grep -q '^  LENGTH: 1;' $(OUT)/smi_protocol_resets.m \
+	  && grep -q '^  DMA_REQUESTS: false;' $(OUT)/smi_protocol_resets.m \
 	  || { echo "protocol-resets: constants not found in smi_protocol.m"; exit 1; }
 	$(call verify,smi_protocol_resets,$(OUT)/smi_protocol_resets.m)
+
+# One reset of either domain with DMA traffic
+protocol-dma-reset: | $(OUT)
+	sed -e 's/^  RESETS: 0;/  RESETS: 1;/' -e 's/^  LENGTH: 2;/  LENGTH: 1;/' \
+	  $(ROOT)/model/smi_protocol.m > $(OUT)/smi_protocol_dma_reset.m
+	@grep -q '^  RESETS: 1;' $(OUT)/smi_protocol_dma_reset.m && grep -q '^  LENGTH: 1;' $(OUT)/smi_protocol_dma_reset.m \
+	  || { echo "protocol-dma-reset: constants not found in smi_protocol.m"; exit 1; }
+	$(call verify,smi_protocol_dma_reset,$(OUT)/smi_protocol_dma_reset.m)

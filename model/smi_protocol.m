@@ -1,12 +1,14 @@
 -- Brenta-SMI protocol model
 
 const
-  -- The model target also runs this file with RESETS 3 and LENGTH 1
+  -- The model target also runs this file with RESETS 3, LENGTH 1 and no DMA requests,
+  -- and with RESETS 1 and LENGTH 1
   LENGTH: 2;
   RESETS: 0;
   WINDOW: 2;
   ROB: 2;
   ADDRESSES: 2;
+  DMA_REQUESTS: true;
   DMA_DEPTH: 1;
   RESPONSE_SLOTS: 1;
   WRITE_BUFFER: 1;
@@ -63,6 +65,7 @@ var
   p_ack_seen: array[stream_t] of boolean;
   p_claimed: boolean;
   p_indirect: boolean;
+  p_settling: boolean;
 
   -- core side handshake
   c_reset: boolean;
@@ -116,6 +119,10 @@ var
   pending: array[stream_t] of Pending;
   resets_left: 0..RESETS;
 
+  -- accepted starts still owed DONE or ABORTED, and streams that ended at the core since their start
+  owed: array[stream_t] of boolean;
+  ended: array[stream_t] of boolean;
+
 function busy(s: stream_t): boolean;
 begin
   return p_request[s] != p_ack_seen[s] | view_active[s] | (s = 0 & p_claimed);
@@ -123,7 +130,7 @@ end;
 
 function pclk_running(): boolean;
 begin
-  return !p_reset & !p_hold & !p_wait & !p_answer & !view_c_hold;
+  return !p_reset & !p_hold & !p_wait & !p_answer & !view_c_hold & !p_settling;
 end;
 
 function core_running(): boolean;
@@ -224,6 +231,7 @@ begin
     if c_report[s] then
       c_ack[s] := !c_ack[s];
       c_report[s] := false;
+      ended[s] := true;
     end;
   end;
 end;
@@ -252,6 +260,7 @@ begin
   p_answer_phase := false;
   p_claimed := false;
   p_indirect := false;
+  p_settling := false;
   c_reset := false;
   c_hold := false;
   c_phase := false;
@@ -268,6 +277,8 @@ begin
     view_ack[s] := false;
     view_active[s] := false;
     pending[s] := NONE;
+    owed[s] := false;
+    ended[s] := false;
   end;
   view_p_hold := false;
   view_p_phase := false;
@@ -295,6 +306,8 @@ begin
   assert pending[s] != ACCEPTED "start accepted while one is pending";
   p_request[s] := !p_request[s];
   pending[s] := ACCEPTED;
+  owed[s] := true;
+  ended[s] := false;
   if s = 1 then
     p_indirect := with_source;
     p_claimed := with_source;
@@ -303,11 +316,13 @@ end;
 end;
 
 ruleset s: stream_t do
+-- As in the RTL, a toggle that changes while no start is pending is left for the next start to see
 rule "pclk sees a completion"
-  pclk_running() & view_ack[s] != p_ack_seen[s]
+  pclk_running() & p_request[s] != p_ack_seen[s] & view_ack[s] != p_ack_seen[s]
 ==>
 begin
-  assert p_request[s] != p_ack_seen[s] "completion without a start";
+  assert owed[s] & ended[s] "completion reported for a stream that did not end";
+  owed[s] := false;
   p_ack_seen[s] := view_ack[s];
   if s = 1 & p_indirect then
     p_claimed := false;
@@ -330,9 +345,11 @@ begin
   p_answer := false;
   p_claimed := false;
   p_indirect := false;
+  p_settling := true;
   for s: stream_t do
     p_request[s] := false;
     p_ack_seen[s] := false;
+    owed[s] := false;
     if pending[s] = ACCEPTED then
       pending[s] := IN_FLIGHT;
     end;
@@ -362,24 +379,26 @@ begin
   p_wait := false;
 end;
 
--- A start that the core had not been seen to take is reported as aborted
+-- Every start whose end pclk has not seen is reported as aborted, taken by the core or not
 rule "pclk answers the core reset"
   !p_reset & view_c_hold & (!p_answer | p_answer_phase != view_c_phase)
 ==>
 begin
   for s: stream_t do
-    if p_request[s] != p_ack_seen[s] & !view_active[s] then
+    if p_request[s] != p_ack_seen[s] & !p_hold then
+      assert owed[s] "ABORTED for a start that was already reported";
+      owed[s] := false;
       if pending[s] = ACCEPTED then
         pending[s] := NONE;
       end;
-    else
-      assert pending[s] != ACCEPTED "accepted start lost without ABORTED";
     end;
+    assert !owed[s] "accepted start lost without DONE or ABORTED";
     p_request[s] := false;
     p_ack_seen[s] := false;
   end;
   p_claimed := false;
   p_indirect := false;
+  p_settling := true;
   p_answer := true;
   p_answer_phase := view_c_phase;
 end;
@@ -391,7 +410,18 @@ begin
   p_answer := false;
 end;
 
+-- The cleared acknowledge toggles can arrive after the hold has gone
+rule "pclk sees the acknowledge toggles cleared"
+  p_settling & !p_reset & !p_hold & !view_c_hold & !view_ack[0] & !view_ack[1]
+==>
+begin
+  p_settling := false;
+end;
+
 -- Synchronizers
+-- The core samples the pclk side in one step, because every pclk change is at least one pclk
+-- period after the one before and the core sees each within three of its own cycles. pclk samples
+-- each core signal on its own, since the core changes them only a cycle apart.
 
 rule "core samples the pclk side"
   view_p_hold != p_hold | view_p_phase != p_phase |
@@ -406,19 +436,42 @@ begin
   view_request := p_request;
 end;
 
-rule "pclk samples the core side"
-  view_c_hold != c_hold | view_c_phase != c_phase |
-  view_c_answer != c_answer | view_c_answer_phase != c_answer_phase |
-  view_ack[0] != c_ack[0] | view_ack[1] != c_ack[1] |
-  view_active[0] != active[0] | view_active[1] != active[1]
+rule "pclk samples the core hold"
+  view_c_hold != c_hold
 ==>
 begin
   view_c_hold := c_hold;
+end;
+
+rule "pclk samples the core phase"
+  view_c_phase != c_phase
+==>
+begin
   view_c_phase := c_phase;
+end;
+
+rule "pclk samples the core answer"
+  view_c_answer != c_answer | view_c_answer_phase != c_answer_phase
+==>
+begin
   view_c_answer := c_answer;
   view_c_answer_phase := c_answer_phase;
-  view_ack := c_ack;
-  view_active := active;
+end;
+
+ruleset s: stream_t do
+rule "pclk samples an acknowledge toggle"
+  view_ack[s] != c_ack[s]
+==>
+begin
+  view_ack[s] := c_ack[s];
+end;
+
+rule "pclk samples an active level"
+  view_active[s] != active[s]
+==>
+begin
+  view_active[s] := active[s];
+end;
 end;
 
 -- Core side handshake
@@ -463,9 +516,9 @@ begin
   c_hold := true;
   c_wait := false;
   c_answer := false;
+  -- The acknowledge toggles keep their value until pclk has answered
   for s: stream_t do
     c_request_seen[s] := false;
-    c_ack[s] := false;
     c_report[s] := false;
   end;
 end;
@@ -483,6 +536,9 @@ rule "core leaves its hold"
 begin
   c_hold := false;
   c_wait := true;
+  for s: stream_t do
+    c_ack[s] := false;
+  end;
 end;
 
 rule "core sees the answer dropped"
@@ -650,7 +706,7 @@ end;
 
 ruleset write: boolean do
 rule "DMA request accepted"
-  !c_reset & dma_count < DMA_DEPTH
+  DMA_REQUESTS & !c_reset & dma_count < DMA_DEPTH
 ==>
 begin
   dma_write[dma_count] := write;
@@ -697,5 +753,5 @@ invariant "a source serves only an indirect consumer"
 liveness "the block can drain"
   !c_reset & !p_reset & !c_hold & !p_hold & !c_answer & !p_answer & !c_wait &
   !active[0] & !active[1] & !source & dma_count = 0 & dma_responses = 0 &
-  pending[0] = NONE & pending[1] = NONE &
+  pending[0] = NONE & pending[1] = NONE & !owed[0] & !owed[1] & !p_settling &
   p_request[0] = p_ack_seen[0] & p_request[1] = p_ack_seen[1];

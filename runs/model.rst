@@ -6,7 +6,7 @@ cycle at a time and predicts the three workload figures. The two Murphi
 models check the scheduler tables cycle by cycle (``model/smi_grant.m``) and
 the messages between the units and the clock domains
 (``model/smi_protocol.m``). You can repeat every run below with
-``make -C model model``, which took 7 min 4 s on two threads and writes its
+``make -C model model``, which took 6 min 14 s on two threads and writes its
 logs to ``build/model``. It needs the Debian package ``rumur``.
 
 Predictions
@@ -115,9 +115,10 @@ Each verifier was generated with ``rumur --threads 2 --pack-state off
 =====================  =====================================  ==========  =============  ======  ==============
 model                  configuration                          states      rules fired    time    result
 =====================  =====================================  ==========  =============  ======  ==============
-``smi_grant.m``        3 streams, windows of 2, 2 banks        1,245,730   5,783,285      153 s   no error found
-``smi_protocol.m``     streams of 2 words, no resets           2,901,768   14,475,442     77 s    no error found
-``smi_protocol.m``     streams of 1 word, up to 3 resets       5,557,074   31,374,533     132 s   no error found
+``smi_grant.m``        3 streams, windows of 2, 2 banks        1,245,730   5,783,285      131 s   no error found
+``smi_protocol.m``     streams of 2 words, no resets           3,821,844   20,146,100     90 s    no error found
+``smi_protocol.m``     1 word, up to 3 resets, no DMA          3,327,114   16,849,003     54 s    no error found
+``smi_protocol.m``     1 word, 1 reset, DMA traffic            2,076,330   11,495,467     42 s    no error found
 =====================  =====================================  ==========  =============  ======  ==============
 
 The grant model steps the tables in two rules per cycle. The first works from
@@ -134,10 +135,14 @@ domains as two processes. Every bank, ROB slot, port and handshake checks
 that a message arrives in a state that expects it. It checks that a read
 returns the value that the shadow recorded at its grant, that words leave the
 read port in stream order, that a consumer's k-th address uses its source's
-k-th word, that consumer and source start together, that no start is taken
-twice or lost without ABORTED, and (as a liveness property) that the block
-can always drain to idle. The make target runs it a second time with
-``RESETS 3`` and ``LENGTH 1`` for the resets.
+k-th word, that consumer and source start together, and that no start is
+taken twice. Every accepted start must end in exactly one of DONE and
+ABORTED, unless an APB reset clears its status, and DONE may be reported only
+for a stream that ended at the core. As a liveness property, the block can
+always drain to idle. The make target runs it again with ``RESETS 3``,
+``LENGTH 1`` and ``DMA_REQUESTS false``, and with ``RESETS 1`` and
+``LENGTH 1``. Three resets with DMA traffic did not finish in five minutes
+(35 million states before the liveness check).
 
 What the models leave out
 -------------------------
@@ -150,14 +155,17 @@ What the models leave out
   check their bound. Read addresses are free choices. The DMA request buffer,
   the DMA response buffer and the write port buffer each hold one entry
   instead of two, because two entries each did not finish in five minutes.
-* Each direction's synchronizers are sampled together, at any time. This
-  covers any clock ratio but leaves out a one-cycle skew between two
-  synchronizers of one direction.
-* The DONE and ABORTED bits are checked when they would be set and are not
-  kept as state.
+* pclk samples each core signal on its own and at any time, which covers any
+  skew between them. The core samples the pclk side in one step, which keeps
+  the order of the pclk side's changes. This rests on the clocks, because
+  those changes are at least one pclk period apart and the core sees each
+  within three of its cycles. The crossing testbench covers a one-edge skew in
+  both directions.
+* The DONE and ABORTED bits are kept only as a record of the starts still
+  owed a report, not as register state.
 * With resets, streams are one word long, so order within a stream is
   checked only in the run without resets. More than three resets in one run
-  are not explored.
+  are not explored, and DMA traffic meets at most one reset.
 
 Counterexamples
 ---------------
@@ -190,6 +198,22 @@ a testbench case. In all three, both sides start idle with equal toggles.
    first answer. The fix keeps the phase when a reset arrives inside an
    unanswered hold, since it belongs to the same handshake.
 
+Two more traces came from a later review of the resets, once pclk sampled
+each core signal on its own and the model kept a record of the starts owed a
+report. Both came from the resets run with the earlier rules restored, and
+each stopped within 25,000 states.
+
+4. **A cleared acknowledge ahead of the hold.** Stream 1 runs one START to
+   its end, so both toggles are at 1, and a second START is accepted. A core
+   reset clears the acknowledge toggle, pclk samples the toggle before the
+   hold and reports DONE for a start that the core never took. The fix
+   keeps the toggles through the core reset until pclk has answered, and pclk
+   waits after the hold until it sees them at 0.
+5. **A stream seen active and then reset.** The core takes a START, pclk sees
+   it active, and a core reset ends it. The pclk side cleared the start
+   without DONE or ABORTED. Every start whose end pclk has not seen is now
+   reported as ABORTED.
+
 Failures 2 and 3 need the core to act on a view of the pclk side that is more
 than one pclk cycle old, which the 10 ns and 1.176 ns clocks do not give. The
 model allows any clock ratio, and with the phase bit the handshake no longer
@@ -208,6 +232,8 @@ grant model: a DMA grant does not cancel the stream grants               two gra
 grant model: each bank grants the lowest stream index                    a request waited while nothing older was served
 grant model: youngest entry first, no dependency bits or progress check  write passed an older write to the same address
 protocol model (resets): the core ignores the answer phase               core took a start that was not accepted
+protocol model (resets): the core reset clears the acknowledge toggles   completion reported for a stream that did not end
+protocol model (resets): ABORTED only for a start never seen active      accepted start lost without DONE or ABORTED
 =======================================================================  ===============================================
 
 Removing the dependency bits alone breaks nothing (1,245,730 states, no
