@@ -390,6 +390,40 @@ module crossing_tb;
     if (takes != 3) fail($sformatf("%0d takes in all, expected 3", takes));
   endtask
 
+  // Count the pclk edges from the rise of rst_core_n to the first edge that accepts a START, over
+  // several reset lengths. The interface allows 9, or 11 with synchronizers resolving late.
+  int worst_on_time = 0;
+  int worst_late = 0;
+  bit blocked_since_reset = 1'b0;
+
+  always @(posedge pclk) if (start_blocked) blocked_since_reset <= 1'b1;
+
+  task automatic start_after_core_reset(input logic [SIGNALS-1:0] late, input int phase);
+    int edges;
+    int limit;
+    limit = late == '0 ? 9 : 11;
+    power_up(late);
+    program_stream();
+    for (int low_cycles = 1; low_cycles <= 36; low_cycles += 7) begin
+      align(phase);
+      blocked_since_reset = 1'b0;
+      rst_core_n = 1'b0;
+      repeat (low_cycles) @(negedge clk_core);
+      rst_core_n = 1'b1;
+      edges = 0;
+      do begin
+        @(posedge pclk);
+        edges++;
+      end while ((!blocked_since_reset || start_blocked) && edges < 40);
+      if (edges > limit)
+        fail($sformatf("START refused for %0d pclk edges after a core reset of %0d cycles, limit %0d",
+                       edges, low_cycles, limit));
+      if (late == '0 && edges > worst_on_time) worst_on_time = edges;
+      if (late != '0 && edges > worst_late) worst_late = edges;
+      repeat (4) @(posedge pclk);
+    end
+  endtask
+
   // Sweep every set of late signals over clk_core phases
   initial begin
     int phases = 9;
@@ -403,12 +437,12 @@ module crossing_tb;
     void'($value$plusargs("case=%s", only));
     $display("crossing: late-signal sets %0d to %0d, %0d phases", first_mask, last_mask, phases);
 
-    for (int kind = 0; kind < 4; kind++) begin
+    for (int kind = 0; kind < 5; kind++) begin
       int kind_failed;
       string kind_name;
       kind_failed = 0;
       kind_name = kind == 0 ? "core_reset_second_start" : kind == 1 ? "apb_reset_idle"
-                : kind == 2 ? "apb_reset_running" : "core_reset_near_end";
+                : kind == 2 ? "apb_reset_running" : kind == 3 ? "core_reset_near_end" : "start_after_core_reset";
       if (only != "" && only != kind_name) continue;
       for (int mask = first_mask; mask <= last_mask; mask++) begin
         for (int phase = 0; phase < (kind == 3 ? 3 * phases : phases); phase++) begin
@@ -419,7 +453,8 @@ module crossing_tb;
             0: core_reset_second_start(SIGNALS'(mask), phase);
             1: apb_reset_idle(SIGNALS'(mask), phase);
             2: apb_reset_running(SIGNALS'(mask), phase);
-            default: core_reset_near_end(SIGNALS'(mask), 18 + phase);
+            3: core_reset_near_end(SIGNALS'(mask), 18 + phase);
+            default: start_after_core_reset(SIGNALS'(mask), phase);
           endcase
           if (case_errors != 0) begin
             failed_cases++;
@@ -429,6 +464,9 @@ module crossing_tb;
       end
       $display("crossing: %s, %0d cases failed", kind_name, kind_failed);
     end
+    if (only == "" || only == "start_after_core_reset")
+      $display("crossing: first START after a core reset at pclk edge %0d with no signal late, %0d with signals late",
+               worst_on_time, worst_late);
 
     $display("crossing: %0d cases, %0d failed, %0d errors", cases, failed_cases, errors);
     if (errors == 0) $display("CROSSING PASS");
