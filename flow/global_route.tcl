@@ -10,7 +10,14 @@ set block [ord::get_db_block]
 
 # Route signals on M2 to M7 and non-leaf clock nets on M6 and M7
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M5 0.25
+
+# Derate the lower layers by how crowded their pins and vias are
+# With 0.25 on M2 to M5, the first detailed-routing pass left 35,024 markers, 18,000 of them on
+# M2 (end-of-line keep-out, shorts, rechecks) and 8,000 on M3, so those layers give up more room.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5 0.25
 
 # Leave M6 and M7 without derating
 # Their reserved tracks are already out of the grid and blocked, so the usual derating would
@@ -55,8 +62,21 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
+
+# Repair hold again after legalization
+# Legalization moved some hold buffers at the SRAM pins by up to 38 um and left -13.8 ps of hold
+# at the fast corner, so a second, smaller round follows on the new routes.
+global_route -start_incremental
+repair_timing -hold -hold_margin 10
+join_fences
+apply_padding
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/5_1_congestion_repaired.rpt
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_repaired_paths.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_repaired_hold.txt
 write_db $::env(BUILD)/5_1_grt.odb
