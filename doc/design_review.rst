@@ -6,7 +6,8 @@ requirements alone. Each finding below was shown on a concrete case worked
 through the plan: normal traffic, resets, errors and mode changes, and the
 budgets recomputed from the kit's files. Every fix is part of *Brenta-SMI
 specification* as it stands. Any later change to the architecture is reviewed
-in the same way and added here.
+in the same way and added here. Findings R13 to R15 came from a later review
+of the plan's clocks, resets and modes, and were checked against the RTL.
 
 The last column names the run that covered each finding. A finding is closed
 only when that run is recorded under ``runs/`` and passes.
@@ -187,3 +188,61 @@ only when that run is recorded under ``runs/`` and passes.
      - Sign-off power and static IR drop checks.
      - Open until the sign-off power and IR drop checks run on the routed
        database.
+   * - R13
+     - A core reset arrives while wr0 runs its second START, so that its request
+       toggle is 0 and its acknowledge toggle is 1. The core cleared the
+       acknowledge one clk_core cycle after raising its hold, and the two pass
+       separate synchronizers. If the hold resolves one pclk edge later, pclk
+       reads the cleared toggle as the stream's end and sets DONE for a
+       half-written result. The reverse case, an APB reset read as a START by
+       the core, does not occur, because the request toggles change one pclk
+       period after the hold.
+     - high
+     - The core keeps its acknowledge toggles through a core reset until pclk
+       has answered the hold, and clears them as it releases it. After either
+       hold, pclk takes no completion and accepts no START until every toggle
+       reads 0.
+     - Crossing testbench, which makes every set of synchronized signals one
+       receiving edge late against resets of either domain, and the protocol
+       model with each core signal sampled on its own.
+     - Passed: before the fix 1,520 of 4,608 second-START cases and 1,157 of
+       13,824 cases near a stream's end set DONE for a stream that the reset
+       cut short, each with the core hold late. After it none of 32,256 cases
+       fails (commit cffa37a, *Crossing order runs*). The protocol model
+       stops on the same trace with the old rule and finds no error with the
+       new one.
+   * - R14
+     - wr0 has written 50 of its 100 words when the core alone is reset. The
+       pclk side had seen the stream active, so it ended with neither DONE nor
+       ABORTED. A driver that waits for ``irq`` hangs, and one that polls BUSY
+       takes a partial result. Whether a START taken a few cycles before the
+       reset counted as seen depended on the synchronizer's phase.
+     - high
+     - A core reset reports every START whose end pclk has not seen as
+       ABORTED, whether the core had taken it or not. IRQ_ENABLE covers
+       ABORTED as well as DONE.
+     - Bench ``test=reset_core`` with wr0 cut short half way and a core reset
+       at each edge from 3 to 11 after a START, the crossing testbench, and the
+       protocol model's record of the starts owed a report.
+     - Passed: on the old RTL the START read ABORTED only for resets up to
+       edge 8 after it, never raised ``irq``, and wr0 read neither bit. From
+       commit a52448c every case reads ABORTED with ``irq``, and sign-off
+       bench and coverage pass on commit ba6ce2f.
+   * - R15
+     - rd0 is held by ``rd0_ready`` low when the APB side alone is reset. A
+       descriptor write is refused because the stream reads BUSY, but the
+       plan accepted the START and held it until the old stream ended, so the
+       core captured the cleared descriptor. The RTL and the testbench already
+       refused that START, while the interface's timing section and the
+       specification still described the held start.
+     - low
+     - No change to the RTL. The documents give the refusal as the only rule:
+       the active level keeps BUSY set while the core runs the stream, so its
+       descriptor writes and START are refused until BUSY reads 0.
+     - Bench ``test=reset_apb``, which stalls stream 0 across an APB reset,
+       expects the descriptor write and the START to be refused, and then runs
+       a new descriptor to DONE, and the third case of the crossing
+       testbench.
+     - Passed with the design unchanged: ``test=reset_apb`` passes on the old
+       and the new RTL, and none of the 4,608 crossing cases of an APB reset
+       during a stream failed before or after the fixes of R13 and R14.

@@ -358,11 +358,12 @@ domain's reset, so gated registers see clock edges for as long as the reset
 lasts. Without that, a DMA response entry behind a closed gate would keep its
 valid bit through a core reset and show a stale line afterwards.
 
-Each domain's reset is also sent to the other side through a synchronizer. Each
-side holds its half of every handshake cleared until the other side has seen
-the reset and answered, so the toggles are equal again before either side reads
-them. A short core reset can otherwise leave a request toggle set against a
-cleared core copy, and the core would restart a finished stream.
+Each domain's reset is also sent to the other side through a synchronizer.
+Both sides clear their halves of every handshake, and neither reads the other's
+toggles until the other side has seen the reset and answered, so the toggles
+are equal again before either side reads them. A short core reset can
+otherwise leave a request toggle set against a cleared core copy, and the core
+would restart a finished stream.
 
 The hold on each side is released only by an answer of the right phase. Each
 hold carries a phase bit, the other side echoes it, and a reset that arrives

@@ -217,7 +217,7 @@ module crossing_tb;
     for (int k = 0; k < 4; k++) write_reg(STREAM_BLOCK + 12'h008 + 12'(4 * k), 32'h1);
   endtask
 
-  // Start with both domains reset, every flop without a reset at a random value
+  // Start with both domains reset and the two answer flops, which have no reset, at random values
   task automatic power_up(input logic [SIGNALS-1:0] late);
     rst_core_n = 1'b0;
     presetn = 1'b0;
