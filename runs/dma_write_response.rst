@@ -7,7 +7,7 @@ age, so a write in the second entry is ordered against nothing. With
 ``dma_rsp_ready`` low and both response entries full, a read at the head
 waits, and the write behind it waits as long. A DMA that took the request
 handshake as the end of the write and then had rd0 started on the row gave
-the array the old line. This is finding S1 of the second design review.
+the array the old line. This is finding R16 of the design review.
 
 The fix answers every write on ``dma_rsp``, in request order and after its
 grant, with the data ignored. A write now reserves a response entry at its
