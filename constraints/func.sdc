@@ -137,7 +137,9 @@ set_false_path -hold -from $descriptor_registers -to [get_clocks clk_core]
 # Crossings into pclk
 set apb_sync_stages [require get_pins {u_cdc/u_ack_sync/sync_stage1*/D u_cdc/u_active_sync/sync_stage1*/D u_cdc/u_core_reset_sync/sync_stage1*/D}]
 
-# Acknowledge toggles, active levels and the core reset handshake are bounded to one clk_core period to keep the order in which pclk sees them.
+# Acknowledge toggles, active levels and the core reset handshake are bounded to one clk_core period,
+# so that each reaches its synchronizer well within a pclk cycle and the start and completion bounds of
+# the interface hold. Their order no longer matters to the handshake.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to $apb_sync_stages
 
 # A synchronizer resolves any phase, and these inputs need no hold check.

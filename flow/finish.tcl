@@ -6,7 +6,9 @@ set ::clock_tree_built 1
 read_constraints
 
 # Fill every row gap around the taps
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Repair swaps some cells to SLVT, and the placer fills beside them only with fillers of the same
+# implant, so both flavours are offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
