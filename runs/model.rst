@@ -6,8 +6,9 @@ cycle at a time and predicts the three workload figures. The two Murphi
 models check the scheduler tables cycle by cycle (``model/smi_grant.m``) and
 the messages between the units and the clock domains
 (``model/smi_protocol.m``). You can repeat every run below with
-``make -C model model``, which took 6 min 14 s on two threads and writes its
-logs to ``build/model``. It needs the Debian package ``rumur``.
+``make -C model model``, which took 5 min 47 s on two threads at commit
+9f49ba6 and writes its logs to ``build/model``. It needs the Debian package
+``rumur``.
 
 Predictions
 -----------
@@ -123,10 +124,10 @@ Each verifier was generated with ``rumur --threads 2 --pack-state off
 =====================  =====================================  ==========  =============  ======  ==============
 model                  configuration                          states      rules fired    time    result
 =====================  =====================================  ==========  =============  ======  ==============
-``smi_grant.m``        3 streams, windows of 2, 2 banks        1,245,730   5,783,285      131 s   no error found
-``smi_protocol.m``     streams of 2 words, no resets           3,821,844   20,146,100     90 s    no error found
-``smi_protocol.m``     1 word, up to 3 resets, no DMA          3,327,114   16,849,003     54 s    no error found
-``smi_protocol.m``     1 word, 1 reset, DMA traffic            2,076,330   11,495,467     42 s    no error found
+``smi_grant.m``        3 streams, windows of 2, 2 banks        929,030     4,327,413      100 s   no error found
+``smi_protocol.m``     streams of 2 words, no resets           3,821,844   19,872,894     84 s    no error found
+``smi_protocol.m``     1 word, up to 3 resets, no DMA          3,327,114   16,849,003     66 s    no error found
+``smi_protocol.m``     1 word, 1 reset, DMA traffic            2,076,330   11,258,704     40 s    no error found
 =====================  =====================================  ==========  =============  ======  ==============
 
 The grant model steps the tables in two rules per cycle. The first works from
