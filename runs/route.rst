@@ -102,6 +102,43 @@ between 321 and 345 ps at SS. The delay-buffer balancing was tuned on the
 16-entry tree, and its tolerance and buffer count are the first things to
 revisit. This stands in ``signoff/pending`` as ``clock_skew``.
 
+route-12: first routing of the trial netlist
+--------------------------------------------
+
+The 12-entry trial netlist (commit bbb918c, placement density 0.62) went
+through the tree, global routing and into detailed routing on 8 threads. The
+tree stage moved one register (``u_rxbar/resp_data[179]``) that the tree
+builder had hung on a net above the leaf buffers. Global routing, with M2 to
+M5 derated by 0.25 and 353 trunk nets on M6 and M7 with double spacing, ended
+with no overflow::
+
+   M2   510551   221228   43.33%   0 / 0 / 0
+   M3   719737   290253   40.33%   0 / 0 / 0
+   M6   439775    75915   17.26%   0 / 0 / 0
+   M7   438167    46275   10.56%   0 / 0 / 0
+
+Setup was -40.7 ps before repair on the global routes and +0.1 ps after it,
+with 2,035 hold buffers. Hold repair reached +10.0 ps, but legalization then
+moved buffers at the SRAM pins by up to 38 um and hold read -13.8 ps at FF.
+
+Detailed routing left 35,024 markers after its first pass (29 minutes, 22 GB)
+and 11,070 after the second (41 minutes). The third pass ended at 10,168,
+and the run was stopped in the fourth at 8,781::
+
+   Viol/Layer       M2     M3     M4     M5     M6     M7
+   eolKeepOut     8382   2148   1861    360    264     36
+   Short          3352   1315    585    195    140     50
+   Recheck        3732   2506    737    358    181     20
+   Metal Spacing   760   1316    272     82   1414    754
+
+Two thirds of the first pass's markers sit on M2 and M3, where every flop's
+pins and the M2 rails meet. The placement had packed the logic to 62% in the
+north half while the free core averaged 43.7%. The next run spreads the
+placement to a density of 0.52, derates M2 by 0.5, M3 by 0.4 and M4 by 0.3 in
+global routing, and repeats the hold repair after legalization. At placement
+that gave +36.4 ps of setup slack against +23.9 ps before (run
+``route-12b``).
+
 Not run
 -------
 
