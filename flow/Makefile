@@ -134,7 +134,7 @@ $(STAMPS)/grt: FORCE
 	$(call stamp,$(FLOW)/global_route.tcl $(FLOW)/trunks.tcl,$(CTS_CORNERS))
 
 $(STAMPS)/route: FORCE
-	$(call stamp,$(FLOW)/route.tcl,)
+	$(call stamp,$(FLOW)/route.tcl,$(DROUTE_END_ITER))
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt
 	$(call run,5_1_grt,CORNERS="$(CTS_CORNERS)" $(OPENROAD) $(FLOW)/global_route.tcl)
