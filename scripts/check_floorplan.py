@@ -333,7 +333,7 @@ for script in sorted(glob.glob(f"{flow}/*.tcl")):
             if "route.tcl" in script and (match := re.search(r"-clock\s+(M\d-M\d)", line)):
                 clock_ranges.append(match[1])
 report("layers/signal", tops != [] and max(tops) <= MAX_SIGNAL_LAYER, f"highest routing layer in the flow's scripts M{max(tops, default=0)}")
-report("layers/clock", clock_ranges == ["M6-M7"], f"clock trunks routed on {clock_ranges}")
+report("layers/clock", clock_ranges != [] and set(clock_ranges) == {"M6-M7"}, f"clock trunks routed on {clock_ranges}")
 supply_pins = [box.getTechLayer().getName() for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND") for box in pin_box(bterm)]
 report("layers/supply_pins", supply_pins != [] and set(supply_pins) == {"M9"}, f"supply pins on {sorted(set(supply_pins))}")
 
