@@ -11,13 +11,11 @@ set block [ord::get_db_block]
 # Route signals on M2 to M7 and non-leaf clock nets on M6 and M7
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Derate the lower layers by how crowded their pins and vias are
-# With 0.25 on M2 to M5, the first detailed-routing pass left 35,024 markers, 18,000 of them on
-# M2 (end-of-line keep-out, shorts, rechecks) and 8,000 on M3, so those layers give up more room.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4 0.3
-set_global_routing_layer_adjustment M5 0.25
+# Derate M2 to M5 by a quarter
+# Derating M2 by 0.5, M3 by 0.4 and M4 by 0.3 against the markers of the first detailed routing
+# made global routing take 47 congestion rounds for 27, added 10% of wire, and stalled the repair
+# on the global routes for over 50 minutes, so the lower layers are back at 0.25.
+set_global_routing_layer_adjustment M2-M5 0.25
 
 # Leave M6 and M7 without derating
 # Their reserved tracks are already out of the grid and blocked, so the usual derating would
