@@ -31,7 +31,7 @@ ROW_GAP          := 2.0
 TAP_DISTANCE     := 25
 
 # Placement
-PLACE_DENSITY    := 0.52
+PLACE_DENSITY    := 0.62
 SETUP_MARGIN     := 0.0
 
 # Clock tree and routing

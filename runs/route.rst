@@ -135,9 +135,43 @@ Two thirds of the first pass's markers sit on M2 and M3, where every flop's
 pins and the M2 rails meet. The placement had packed the logic to 62% in the
 north half while the free core averaged 43.7%. The next run spreads the
 placement to a density of 0.52, derates M2 by 0.5, M3 by 0.4 and M4 by 0.3 in
-global routing, and repeats the hold repair after legalization. At placement
-that gave +36.4 ps of setup slack against +23.9 ps before (run
-``route-12b``).
+global routing, and repeats the hold repair after legalization.
+
+route-12b: make signoff from a clean clone at freeze
+----------------------------------------------------
+
+``make signoff NUM_THREADS=6`` was started at 08:58 on a clean clone of
+commit 732faf8, with the frozen RTL, a placement density of 0.52 and the
+heavier global-route derating above. The clone was moved forward to 9343980
+(filler fix of the finishing stage) before any stage that it changes had run.
+
+===============  ========  =========================================
+stage            time (s)  result
+===============  ========  =========================================
+synthesis             105  51,099 cells, 10,978 flops
+floorplan              21  die 188.838 um x 145.260 um
+global placement      732
+placement              80  setup +36.4 ps, TNS 0
+clock tree            320  setup +4.1 ps, hold +8.8 ps after repair
+global routing       3000  stopped, see below
+===============  ========  =========================================
+
+After the tree, ``scripts/clock_skew.sh`` read 92.2, 75.3 and 70.9 ps at SS,
+TT and FF with estimated wires (41.3 ps with the clock wire on M6 and M7),
+against 118.1 ps on the denser placement of route-12.
+
+Global routing took 47 congestion rounds, 69 of the 394 trunk nets lost
+their double spacing (``GRT-0273``), and the layers ended at::
+
+   M2   338477   196694   58.11%   0 / 0 / 0
+   M3   550160   293220   53.30%   0 / 0 / 0
+   Total 2854542 1018102  35.67%   0 / 0 / 0
+
+with 719,709 um of wire against 654,488 um on route-12. Setup read -490.8 ps
+before repair, on one write-data net from a write window to the banks 4 to
+7 (80 fF, 522 ps of wire). The repair on the global routes then showed no
+progress for 50 minutes and the run was stopped at 10:09, after 71 minutes,
+without a routed database. The derating went back to 0.25 on M2 to M5.
 
 Not run
 -------

@@ -41,6 +41,24 @@ with its figure. RTL freeze has not been declared. Run records are in
 | coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | CI build of 93430ab |
 | routed, GDS, whole sign-off | SIGNOFF PASS | open | see `signoff/pending` |
 
+## RTL freeze
+
+RTL freeze is declared at commit 9f49ba6, which merges the fixes of the
+second plan review (R13 to R17 in `doc/design_review.rst`): a response for
+every DMA line write, an ABORTED report for every start cut short by a core
+reset, and a crossing that no longer depends on the order in which its
+synchronized signals arrive. From this commit on, a change under `rtl/` needs
+a reason from a report, a review or a failing test, named in its commit
+message.
+
+| figure at freeze | value | run |
+|---|---|---|
+| cells after synthesis | 51,099, of which 10,978 flops | `make signoff` from a clean clone of 732faf8, `1_synth` |
+| standard-cell area after synthesis | 7,062.5 um2, 7,862.8 um2 with scan flops | same |
+| macro area | 5,617.9 um2 (eight `fakeram_256x64`) | same |
+| outline at 52% | die 188.838 um x 145.260 um, keep-out side 29.052 um | same, `flow/area.py` |
+| utilization after placement | 52.2% (7,896.1 um2 of cells and 5,617.9 um2 of macros over 25,869.6 um2) | clean CI build of 038b5d7, `scripts/check_floorplan.sh` |
+
 ## Using it
 
 | command | what it does |
