@@ -173,6 +173,19 @@ before repair, on one write-data net from a write window to the banks 4 to
 progress for 50 minutes and the run was stopped at 10:09, after 71 minutes,
 without a routed database. The derating went back to 0.25 on M2 to M5.
 
+grt-12c: the frozen RTL at 0.52 with the usual derating
+-------------------------------------------------------
+
+The tree database of route-12b was taken through global routing again with
+0.25 on M2 to M5 (commit 2ec632c, stages run by hand on 10 threads). Global
+routing took 67 congestion rounds and 14 min 53 s, and ended with no
+overflow, 704,844 um of wire and M2 at 51.9% against 43.3% on route-12. The
+placement at 0.52 therefore asks more of M2 than the one at 0.62, not less.
+Setup went from -172.1 ps to +1.2 ps in the repair; the hold repair of 413
+endpoints (-26.2 ps at FF) had not finished after 25 minutes when the run was
+stopped to leave the cores to the detailed routing of final-12. The flow
+returned to a density of 0.62.
+
 Not run
 -------
 
