@@ -43,10 +43,13 @@ def shapes_of(net):
         while iterator.getNextShape(path_shape):
             shape = path_shape.shape
             if shape.isVia():
-                for box in odb.dbShape_getViaBoxes(shape):
+                # Via boxes count from the via's origin, which is the path point
+                via = shape.getTechVia() or shape.getVia()
+                x, y = path_shape.point.getX(), path_shape.point.getY()
+                for box in via.getBoxes():
                     layer = box.getTechLayer()
                     if layer is not None and layer.getType() == "ROUTING":
-                        yield layer, box.getBox(), True
+                        yield layer, odb.Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y), True
             else:
                 yield shape.getTechLayer(), shape.getBox(), False
 
