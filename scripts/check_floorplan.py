@@ -290,10 +290,10 @@ for index in range(CHAINS):
     roots = set()
     last = None
     while count < 100000:
-        sinks = scan_inputs(net, 6)
+        sinks = scan_inputs(net, 64)
         if out.getNet() == net and not sinks:
             break
-        if not sinks and reaches(net, out.getNet(), 4):
+        if not sinks and reaches(net, out.getNet(), 64):
             break
         if len(sinks) != 1:
             broken.append(f"chain {index} forks or ends after {count} flops")
