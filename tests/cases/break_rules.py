@@ -41,7 +41,9 @@ print(f"break: {signal.getName()} gets 10 um on the reserved M7 track at {origin
 # Shift a padded cell against its neighbour
 rows = {}
 for inst in block.getInsts():
-    if not inst.getMaster().isBlock() and inst.isPlaced():
+    # Leave out fill and taps, which carry no signal pins
+    name = inst.getMaster().getName()
+    if not inst.getMaster().isBlock() and inst.isPlaced() and not name.startswith(("FILLER", "TAPCELL", "DECAP")):
         rows.setdefault(inst.getBBox().yMin(), []).append(inst)
 for row in rows.values():
     row.sort(key=lambda inst: inst.getBBox().xMin())
