@@ -25,6 +25,12 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x64"
 model = ["rtl/model/fakeram_256x64.sv"]
 
+# APB byte address
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the interface ignores the byte offset in paddr[1:0]"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

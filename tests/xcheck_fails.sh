@@ -7,5 +7,5 @@ if scripts/xcheck.sh "$netlist" +hold_reset=0 > build/xcheck/no_reset.log 2>&1; 
     echo "XCHECK SELF-TEST FAIL: the run without reset passed"
     exit 1
 fi
-grep -q "XCHECK FAIL" build/xcheck/no_reset.log || { echo "XCHECK SELF-TEST FAIL: the check did not run"; exit 1; }
+grep -q "^unknown .* control output" build/xcheck/no_reset.log || { echo "XCHECK SELF-TEST FAIL: the check did not run or saw no unknown output"; exit 1; }
 echo "XCHECK SELF-TEST PASS: unknown outputs were caught"
