@@ -186,8 +186,10 @@ only when that run is recorded under ``runs/`` and passes.
        1.5 mW with a margin of about 0.8 mW per macro, which the documents
        state.
      - Sign-off power and static IR drop checks.
-     - Open until the sign-off power and IR drop checks run on the routed
-       database.
+     - On the routed trial netlist (``final-12``) sign-off read 33.5 mW at TT
+       on the workload run, 19.5 mW of it in the macros, and a static drop of
+       1.085% on VDD, both passed. Open for the frozen RTL, which is not
+       routed yet.
    * - R13
      - A core reset arrives while wr0 runs its second START, so that its request
        toggle is 0 and its acknowledge toggle is 1. The core cleared the
@@ -282,5 +284,7 @@ only when that run is recorded under ``runs/`` and passes.
      - On the 12-entry tree the definition gives 314 trunk nets against 251
        before, 35 of them into gates, and one register was moved off a trunk
        net. The self-test caught a trunk on M3, a wire on a reserved track and
-       a padded flop against its neighbour. The routed result is recorded in
-       *Clock tree and routing runs*.
+       a padded flop against its neighbour. On the routed trial netlist
+       (``final-12``) the rule script found 281 trunk-layer violations, on
+       nets into clock gates and on gated subtree roots, so the rule is
+       defined in both places but not yet met (*Clock tree and routing runs*).

@@ -11,3 +11,6 @@ and fill. A dash means the stage did not produce the figure.
    :header-rows: 1
 
 Records of the runs that decided something are in this folder, one file each.
+
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures
+of the whole sign-off run of ``final-12``.

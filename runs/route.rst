@@ -186,9 +186,81 @@ endpoints (-26.2 ps at FF) had not finished after 25 minutes when the run was
 stopped to leave the cores to the detailed routing of final-12. The flow
 returned to a density of 0.62.
 
+final-12: the first full pass, routed and signed off as it stands
+-----------------------------------------------------------------
+
+The global-route database of route-12 (trial netlist, density 0.62) was
+routed again with ``DROUTE_END_ITER=2``, which runs three passes, then
+filled, written out and streamed to GDS, on branch ``first-pass`` (commit
+cd02296 and the script fixes after it, stages run by hand with the
+Makefile's commands on 8 threads). Detailed routing took 1 h 41 min and left
+10,168 markers, the same figures as route-12 at the same point::
+
+   Viol/Layer       M2     M3     M4     M5     M6     M7
+   eolKeepOut     2187    988   1248    348     31     12
+   Short           803    688    356     95     22      7
+   EOL             510    305    246     65      8      3
+   Metal Spacing   219    635    147     54     73     21
+
+Fill and the final views took 77 s, and the GDS 10 s. ``signoff run
+signoff/brenta_smi.toml -j 12 --record`` then ran every check in both modes
+at SS, TT and FF in 18 minutes. Its verdict was SIGNOFF FAIL::
+
+   setup (func)     +7.6 / +136.0 / +188.7 ps at SS / TT / FF, met
+   hold (func)      -5.3 / -2.4 / -17.9 ps, 2 / 3 / 14 endpoints (SRAM wd_in of bank 0)
+   hold (shift)     -17.4 ps at SS, rst_core_n into the reset synchronizer
+   clock            skew 67.1 ps, slew 76.4 ps against 60 at TT on 9 pins
+   electrical       max slew 0.364 ns against 0.32 on 76 pins at SS
+   power            33.5 mW at TT on test=workload, passed
+   IR drop          1.085% (7.6 mV) on VDD, passed
+   routing          9,792 router markers
+   drc              493 markers in 13 rules, around (109 to 119, 23 to 30) um
+   lvs              310 shorts, no open
+
+Function, coverage, mutants, equivalence, gate-level simulation, crossings,
+placement, macros, grid, corners, parasitics and the constraint checks passed,
+and most of them failed only because ``signoff/pending`` on that branch still
+listed them. The structure check found ``paddr[1:0]`` unread, which the
+interface specifies and which is now listed under ``[[allow]]``. The markers
+of drc, lvs and the router crowd where the response crossbar meets the bank
+data below the macro row, the convergence point that the requirements name
+as the block's risk.
+
+The team's scripts on the same database (``make scripts``):
+
+====================================  ==============================================
+script                                result
+====================================  ==============================================
+``scripts/check_floorplan.sh``        pass: 16 chains traced, 670 or 671 flops on
+                                      clk_core and 928 on pclk, every flop on a chain
+``scripts/check_rules.py``            fail: 281 trunk-layer violations on about 90
+                                      trunk nets, no padding or reserved-track violation
+``tests/check_rules_fails.sh``        pass: 282, 1 and 2 violations on the broken copy
+``scripts/slvt_share.py``             pass: 0.33% of 61,848 cells
+``scripts/clock_skew.sh``             pass: 68.0, 51.0 and 41.3 ps at SS, TT and FF,
+                                      extracted parasitics
+``scripts/xcheck.sh``                 pass: 195 samples, no unknown control output
+``tests/xcheck_fails.sh``             pass: unknown outputs without reset
+``tests/scan_shift/run.sh``           pass: every one of the 16 chains
+``tests/scan_shift/break_chain.sh``   pass: chain 7 opened at flop 300 failed
+====================================  ==============================================
+
+The first run of these scripts on a routed database found four faults in
+them, now fixed: the rule script stopped at the first via, the floorplan
+check lost three chains behind more than six hold buffers on the scan
+inputs, the four-state check could not compile fill and tap cells, and two
+self-tests passed for the wrong reason (one on a compile error, one on a
+database that already had violations).
+
+The trunk-layer violations bear out R17. Among them are nets into clock gates
+with a buffer tree below (``clknet_leaf_12_clk_core``, which also clocks
+registers) and roots of gated subtrees
+(``clknet_0_g_read[1].u_rob/g_entry[3].gclk``), with segments of 1 to 5 um
+on M3 to M5. Which of them the global router gave signal layers, and which
+segments are the detailed router's pin-access jogs, was not separated.
+
 Not run
 -------
 
-Detailed routing to completion, fill, GDS, the manufacturability rule script
-on a routed database, the whole sign-off run in both modes at every corner,
-and the scan-shift and four-state checks on a final netlist.
+Detailed routing to convergence, on any netlist; routing, GDS and sign-off of
+the frozen RTL; ``make signoff`` to its end from a clean clone.

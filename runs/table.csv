@@ -9,3 +9,7 @@ place-12,7df7cda,detailed placement (clean CI build),12,"50,290",+23.9,0,-,-,-,"
 place-12b,93430ab,detailed placement (clean CI build),12,-,+23.9,0,-,-,-,-,place.rst
 cts-12,93430ab (working tree),clock tree,12,-,-,-,-,-,-,-,route.rst
 grt-16b,93430ab + route changes,global route and repair,16,-,+2.4,0,-5.9,0,-,-,route.rst
+route-12,bbb918c,detailed route (stopped in pass 4),12,-,+0.1 (global route),0,-13.8,0,"35,024 / 11,070 / 10,168 / 8,781 markers",-,route.rst
+route-12b,732faf8 to 9343980,make signoff from a clean clone (stopped in global-route repair),12 (frozen),"51,099",+4.1 (tree),0,+8.8 (tree),0,-,"7,863 (scan, synthesis)",route.rst
+grt-12c,2ec632c,global route and setup repair (stopped in hold repair),12 (frozen),-,+1.2,-,-26.2 (before repair),0,-,-,route.rst
+final-12,cd02296 (branch first-pass),"detailed route (three passes), fill, GDS, whole sign-off",12,"61,848 placed",+7.6 (sign-off),0,-17.9 (sign-off),0,"9,792 router, 493 DRC, 310 LVS shorts","8,976 (sign-off, with taps)",route.rst

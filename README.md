@@ -9,10 +9,11 @@ through the same banks, and the descriptors are written over APB on their own
 clock. The block is flat (`brenta_smi`), in ASAP7, at 850 MHz (1.176 ns) at
 the SS corner, with eight `fakeram_256x64` macros and about 51,000 cells.
 
-![placed layout](doc/images/layout.png)
+![final layout](doc/images/layout.png)
 
-The picture is the placed block of run `place-12` (the CI build of commit
-7df7cda), coloured by unit: the macro row above the south-west keep-out (red
+The picture is the final database of run `final-12` (the trial netlist
+after three detailed-routing passes and fill), with its cells coloured by
+unit and the wiring left out: the macro row above the south-west keep-out (red
 hatch) with each bank's logic in its channel, the DMA buffers (brown) below
 it, the scheduler (red) and windows above it, the ROBs (blue) west of the row,
 across the top and on the east side, and the APB registers and crossings in
@@ -20,26 +21,30 @@ the north-west corner.
 
 ## Status
 
-**Not signed off.** The block is synthesized, placed and given its clock tree
-at full size on its designed floorplan, with setup met at placement. Routing,
-the GDS and the whole sign-off run are still open, and the clock skew of the
-12-entry tree misses its target. Every open item stands in `signoff/pending`
-with its figure. RTL freeze has not been declared. Run records are in
-`runs/`, starting with `runs/README.rst`.
+**Not signed off.** The RTL is frozen (see below). The first full pass took
+the 12-entry trial netlist through the clock tree, global routing with no
+overflow, three detailed-routing passes that still leave 10,168 markers, fill,
+the final database and a GDS, and a whole sign-off run on it in both modes at
+SS, TT and FF (run `final-12`, `runs/route.rst`). That run's verdict is
+SIGNOFF FAIL, and every item that failed stands in `signoff/pending` with its
+figure and cause. The frozen RTL has been placed and given its clock tree, but
+has not been routed. Run records are in `runs/`, starting with
+`runs/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| words per cycle, unit stride | 6.0 | 6.000 | bench `test=workload`, CI build of 7df7cda |
-| words per cycle, random indirect | 3.5 or more | 5.072 | bench `test=workload`, CI build of 7df7cda |
-| read latency | 6 cycles or fewer | 5 | bench `test=workload`, CI build of 7df7cda |
-| cells at first synthesis | about 50,000 | 51,191 at ROB_ENTRIES 12 | `runs/sizing.rst` |
-| worst setup slack at placement, SS, OCV | -59 ps or better | +23.9 ps, TNS 0 | `place-12`, CI build of 7df7cda |
-| clk_core skew, registers and macro clocks | 80 ps | 118.1 / 98.9 / 90.6 ps at SS / TT / FF, **missed** | `cts-12`, `scripts/clock_skew.sh`, estimated wires |
-| SLVT share of cells | 25% or less | 0% (LVT only) | `place-12`, `scripts/slvt_share.py` |
+| words per cycle, unit stride | 6.0 | 6.000 | bench `test=workload`, frozen RTL (9f49ba6) |
+| words per cycle, random indirect | 3.5 or more | 5.09 | bench `test=workload`, frozen RTL (9f49ba6) |
+| read latency | 6 cycles or fewer | 5 | bench `test=workload`, frozen RTL (9f49ba6) |
+| cells at synthesis | about 50,000 | 51,099 (frozen RTL) | `route-12b`, `runs/route.rst` |
+| worst setup slack at placement, SS, OCV | -59 ps or better | +23.9 ps, TNS 0 (density 0.62) | `place-12`, clean CI build of 7df7cda |
+| clk_core skew, registers and macro clocks | 80 ps | 68.0 / 51.0 / 41.3 ps at SS / TT / FF, extracted (frozen RTL tree before routing: 92.2 ps at SS, estimated) | `final-12`, `scripts/clock_skew.sh` |
+| SLVT share of cells | 25% or less | 0.33% of 61,848 cells | `final-12`, `scripts/slvt_share.py` |
 | utilization at the floorplan | 52% | 52.0% (die 188.8 um x 145.3 um) | `place-12` |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (27 and 18 with `--seed 2`) | CI build of 93430ab |
-| coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | CI build of 93430ab |
-| routed, GDS, whole sign-off | SIGNOFF PASS | open | see `signoff/pending` |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | frozen RTL (9f49ba6) |
+| coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | frozen RTL (9f49ba6) |
+| manufacturability rules | 0 violations | 281 trunk-layer violations, **missed** | `final-12`, `scripts/check_rules.py` |
+| routed, GDS, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup met (+7.6 ps at SS), hold -17.9 ps, 493 DRC markers, 310 LVS shorts, 9,792 router markers | `final-12`, see `signoff/pending` |
 
 ## RTL freeze
 
@@ -90,30 +95,44 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Open items and known weaknesses
 
-- Routing has not finished, so there is no GDS, no rule-script report on a
-  routed database and no whole sign-off run. `signoff/pending` lists each
-  sign-off check that waits for them, and each of the team's own checks that
-  has not passed yet (`clock_skew`, `manufacturability_rules`, `scan_shift`,
-  `four_state_reset`).
-- clk_core skew on the 12-entry tree is 118.1 ps at SS against 80 ps
-  (`runs/route.rst`). The 16-entry tree met it at 77.7 ps.
+- Detailed routing does not converge in useful time on this floorplan. On the
+  trial netlist the router went from 35,024 markers to 11,070, 10,168 and
+  8,781 over its first passes at 30 to 40 minutes each, two thirds of them on
+  M2 and M3. Spreading the placement (density 0.52) raised M2 demand in global
+  routing instead of lowering it, and heavier derating of M2 and M3 stalled
+  the repair on the global routes (`runs/route.rst`). The routed result of
+  `final-12` is therefore stopped after three passes and is not clean.
+- The frozen RTL has no routed database yet. `make signoff` from a clean
+  clone was started once (run `route-12b`) and stopped after 71 minutes in
+  the repair on the global routes, so it gave no GDS and no sign-off verdict.
+- In global routing 69 of 394 trunk nets lost their double spacing
+  (`GRT-0273`) on the frozen RTL's placement at 0.52; their layers stay M6
+  and M7.
+- Hold after the repair on the global routes read -13.8 ps at FF on the trial
+  netlist, because legalization moved hold buffers at the SRAM pins. The flow
+  now repeats the hold repair after legalization, which no routed run has
+  used yet.
 - Mutants: two scheduler mutants survive the default draw (an address bit of
   one `prior_q` read in `offered` and one in `oldest_stay`). With
   `--seed 2` the check still passes at 27 of 30, with survivors in the
   scheduler, the reset synchronizer's `test_mode` branch (no functional run
   raises `test_mode`), the DMA request clock gate's reset term, `ack_seen` in
-  the crossing and `running` in the address generator. The trace run's DMA
-  pattern was chosen among four candidates on the `--seed 2` draw, so part of
-  its catch is specific to that draw.
+  the crossing and `running` in the address generator (measured before the
+  freeze fixes). The trace run's DMA pattern was chosen among four candidates
+  on the `--seed 2` draw, so part of its catch is specific to that draw.
+- The core's hold of a START behind a stream still active after an APB reset
+  can no longer be reached, since such a START is refused. It was kept, and a
+  mutant there could not be caught.
+- The crossing testbench delays each synchronized signal by one receiving
+  edge only, and the pclk-to-core direction relies on the clock ratio.
 - The trace run expects the testbench's own clock phases. A change of either
   clock in the bench needs `model/trace.py` to be run again.
 - The reference model's unit-stride sweep starts the streams in index order
-  only.
+  only, and it models only the core side, not status or refusals.
 - CI runs the mutants check on one core, because with several it once stopped
   with `Text file busy` while starting the bench's run scripts side by side.
 - Points that the interface leaves to the implementation and the testbench
-  assumes: the APB side sees a core reset begin within 16 pclk cycles, a
-  stream ended by a core reset after its last word may or may not set DONE,
-  and writes to the read-only registers are accepted and ignored.
+  assumes: the APB side sees a core reset begin within 16 pclk cycles, and
+  writes to the read-only registers are accepted and ignored.
 - Figures that rest on the SRAM's typical-only, abstract views (its timing,
   10% derated, and its power) are estimates.
