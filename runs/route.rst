@@ -192,8 +192,9 @@ final-12: the first full pass, routed and signed off as it stands
 The global-route database of route-12 (trial netlist, density 0.62) was
 routed again with ``DROUTE_END_ITER=2``, which runs three passes, then
 filled, written out and streamed to GDS, on branch ``first-pass`` (commit
-cd02296 and the script fixes after it, stages run by hand with the
-Makefile's commands on 8 threads). Detailed routing took 1 h 41 min and left
+84edc97 of main, which holds the trial RTL, with the later fixes of the
+finishing stage, the route stage and the checks applied; stages run by hand
+with the Makefile's commands on 8 threads). Detailed routing took 1 h 41 min and left
 10,168 markers, the same figures as route-12 at the same point::
 
    Viol/Layer       M2     M3     M4     M5     M6     M7
