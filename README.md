@@ -71,7 +71,7 @@ message.
 | `make test` | the CI test: testbench, coverage and mutants, the flow through detailed placement with its checks, the crossing testbench, `signoff --early`, the floorplan and scan check (about 25 minutes on 4 threads) |
 | `make test-crossing` | the crossing testbench alone: every set of synchronized signals one edge late, against resets of either domain (about one minute) |
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages, a database each in `build/flow` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages, a database each in `build/flow`; `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
 | `make signoff` | rebuild to GDS, run the whole sign-off and the team's own scripts |
 
 The project needs the installed `signoff` command, which is the project's
