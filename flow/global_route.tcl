@@ -77,4 +77,19 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_repaired_paths.txt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_repaired_hold.txt
+
+# List trunk nets with guides below M6
+# The clock range of set_routing_layers is not a hard limit for the global router, so a trunk
+# net can still come out with M4 or M5 wire away from its pins. Such nets are listed here.
+set listing [open $reports/5_1_trunk_guides.txt w]
+set offenders 0
+foreach net [trunk_nets $block] {
+    set count [trunk_guides_off_layer $net]
+    if {$count} {
+        puts $listing "[$net getName] $count"
+        incr offenders
+    }
+}
+close $listing
+puts "route: $offenders trunk nets with guides below M6 away from their pins"
 write_db $::env(BUILD)/5_1_grt.odb

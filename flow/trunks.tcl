@@ -65,3 +65,32 @@ proc trunk_nets {block} {
     }
     return $nets
 }
+
+# Count a trunk net's guides below M6 that are not the via stack at one of its pins
+proc trunk_guides_off_layer {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getBBox]
+    }
+    set count 0
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] in {M6 M7}} {
+            continue
+        }
+        set box [$guide getBox]
+        set stack 0
+        foreach pin $pins {
+            if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax]
+                && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+                set stack 1
+                break
+            }
+        }
+        # A pin's stack takes one routing cell; a longer guide carries wire
+        set cell [ord::microns_to_dbu 0.6]
+        if {!$stack || [$box dx] > $cell || [$box dy] > $cell} {
+            incr count
+        }
+    }
+    return $count
+}
