@@ -1,0 +1,117 @@
+Clock trunks and reserved tracks
+================================
+
+These runs look at the two routing rules that final-12 did not meet or met
+only at a cost. One rule is that a trunk net routes on M6 and M7 alone. The
+other is that the reserved tracks stay empty without extra spacing markers on
+M6 and M7. The databases are the routed trial netlist of final-12 and the
+frozen tree of route-12b (density 0.52).
+
+Trunk nets off M6 and M7
+------------------------
+
+On the final-12 database the rule script reports 281 trunk-layer wires. They
+sit on 133 of the 353 trunk nets, not on about 90 as first estimated. Each
+wire was compared with its net's guides in the global-route database:
+
+=====================================  ========  ====  ==============  ==========
+cause                                  segments  nets  longest (um)    mean (um)
+=====================================  ========  ====  ==============  ==========
+on a global-route guide below M6             70     9           23.98        5.35
+outside every guide, at a pin               211   125            6.50        1.78
+=====================================  ========  ====  ==============  ==========
+
+By layer, the 281 wires are on M2 (15), M3 (57), M4 (99) and M5 (110). 255 of
+them lie within 2 um of one of their net's own pins, and the median gap is
+0.08 um. The second class therefore comes from the detailed router. It leaves
+a pin on M3 to M5 for up to 6.5 um before it climbs to M6, and its guide cost
+is too weak to stop it.
+
+The rule script counts these correctly. It skips every via, including the
+metal of each via on M2 to M5, and it allows a wire of up to 1 um below M6
+anywhere on a trunk net. A via stack from an M1 pin to M6 needs at most a
+step of a few M6 pitches (0.064 um each) to reach a free track, so the 1 um
+allowance covers the stack, and each of the 281 wires is a real violation.
+
+The global router does not treat the trunk nets as leaf nets. For all 353
+trunk nets, ``isNonLeafClock`` of the global router returns true, including
+nets into clock gates, because the CLK pin of the kit's ICG cells is not a
+register clock pin. The nets therefore get the ``-clock M6-M7`` range.
+Even so, the range is not a hard limit. On the frozen tree, without any
+spacing rule on the trunk nets, global routing ended in 60 s with no
+overflow and still gave M4 and M5 wire to 24 of 394 trunk nets::
+
+   probe: initial 394 trunk nets, 24 with 204 guides off M6 and M7 away from their pins
+
+Most of these nets are roots of gated subtrees of ``g_read[0].u_rob``. One of
+them, ``clknet_0_g_read[0].u_rob/g_entry[1].gclk``, has only buffer loads
+with M1 pins and an M5 guide 13 um long. When the trunk nets were routed
+alone with the signal range set to M6 and M7, one net was left (``pclk``,
+whose port is on M4)::
+
+   two: trunks alone 394 trunk nets, 1 with 2 guides off M6 and M7 away from their pins
+
+A second global route of the other nets then re-routed the trunk nets, so
+the guides of the first pass were lost, and 24 nets were off M6 and M7 again.
+
+The trunk spacing rule made the global route slow. With double spacing on
+the trunk nets, each round of ten congestion iterations ended with an
+overflow on M6 and M7, and the router dropped the rule of some nets
+(``GRT-0273``) and started again. The frozen tree took 67 such rounds, and
+without the rule it needed one. On the frozen tree the nets that lost the rule
+include five names of the nine nets of the first class, but leaving the rule
+out does not keep the nets on M6 and M7.
+
+The global-route stage now lists every trunk net with guides below M6 away
+from its pins in ``5_1_trunk_guides.txt``, and reports the count in its log.
+On the probe database it listed the 24 nets above.
+
+Spacing markers on M6 and M7
+----------------------------
+
+The 1,414 M6 and 754 M7 metal-spacing markers of route-12 were counted after
+the first pass (iteration 0). The second and third passes of final-12 left
+102 and 73 on M6 and 30 and 21 on M7. No report of the first pass was kept,
+so the markers below are those of the later passes:
+
+===============================  ===========  ===========  ===========  ===========
+sources of the marker            M6 pass 2    M6 pass 3    M7 pass 2    M7 pass 3
+===============================  ===========  ===========  ===========  ===========
+trunk net and obstruction                  7            3            1            1
+one trunk net with itself                 36           30           20           17
+trunk net and another net                 14            8            5            1
+two other nets                            45           32            4            2
+===============================  ===========  ===========  ===========  ===========
+
+Every marker with an obstruction among its sources involves a trunk net, and
+the gap is 0.032 um. The gap between a wire on the track next to a reserved
+track and the obstruction on that track is 0.032 um, which meets the
+layer's spacing (0.032 um for wires up to 0.032 um wide) but not the trunk
+rule's 0.064 um. No wire of another net at the same gap was marked, so the
+obstruction itself is not taken as a wide shape. Every marker of a net with
+itself is also a trunk net at a 0.032 um gap, so these come from the double
+spacing rule applied within the net. Together the trunk rule causes at least 33 of 73
+M6 markers and 18 of 21 M7 markers in the third pass. These markers are the
+router's own and not layout errors, because 0.032 um is legal for the kit.
+
+Any blockage on a reserved track lies within 0.048 um of a wire on the next
+track, which is less than the trunk rule's spacing. A narrower blockage
+therefore does not help, and only grid removal alone avoids the conflict.
+M6 and M7 carry the kit's right-way on-grid rule, so a right-way wire can't
+sit on a removed track. A wrong-way jog or a via pad across a reserved track
+would still be possible, and the rule script would catch it.
+
+Not done
+--------
+
+* No change to the floorplan was made. The obstructions are still drawn,
+  because the experiment that routes a small design with grid removal alone
+  and proves the tracks empty with the rule script was not run.
+* No mechanism was found that keeps every trunk net on M6 and M7 in global
+  routing. Routing the trunk nets alone with the signal range on M6 and M7
+  works for 393 of 394 nets, but keeping those guides through the second pass
+  and the repair rounds was not shown.
+* Detailed routing of the trunk nets was not changed or run. Its 211 wires at
+  the pins remain.
+* The first-pass markers of route-12 were not placed, because no report of
+  that pass exists.
