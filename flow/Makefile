@@ -83,22 +83,22 @@ $(STAMPS)/gpl: FORCE
 $(STAMPS)/stitch: FORCE
 	$(call stamp,$(FLOW)/scan.py,)
 
-$(STAMPS)/fence: FORCE
-	$(call stamp,$(FLOW)/channels.py,)
+$(STAMPS)/regions: FORCE
+	$(call stamp,$(FLOW)/regions.py,)
 
 $(STAMPS)/place: FORCE
 	$(call stamp,$(FLOW)/place.tcl,$(SETUP_MARGIN))
 
-$(BUILD)/3_1_gpl.odb: $(BUILD)/2_5_scan.odb $(STAMPS)/gpl
+$(BUILD)/3_0_regions.odb: $(BUILD)/2_5_scan.odb $(STAMPS)/regions
+	$(call run,3_0_regions,$(ODB_PYTHON) $(FLOW)/regions.py $< $@)
+
+$(BUILD)/3_1_gpl.odb: $(BUILD)/3_0_regions.odb $(STAMPS)/gpl
 	$(call run,3_1_gpl,$(OPENROAD) $(FLOW)/global_place.tcl)
 
 $(BUILD)/3_2_stitch.odb: $(BUILD)/3_1_gpl.odb $(STAMPS)/stitch
 	$(call run,3_2_stitch,$(ODB_PYTHON) $(FLOW)/scan.py stitch $< $@ --chains $(BUILD)/scan_chains.txt)
 
-$(BUILD)/3_2_fence.odb: $(BUILD)/3_2_stitch.odb $(STAMPS)/fence
-	$(call run,3_2_fence,$(ODB_PYTHON) $(FLOW)/channels.py $< $@)
-
-$(BUILD)/3_place.odb: $(BUILD)/3_2_fence.odb $(STAMPS)/place
+$(BUILD)/3_place.odb: $(BUILD)/3_2_stitch.odb $(STAMPS)/place
 	$(call run,3_3_place,$(OPENROAD) $(FLOW)/place.tcl)
 
 $(BUILD)/reports/3_place.png: $(BUILD)/3_place.odb $(FLOW)/image.py

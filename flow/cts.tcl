@@ -20,9 +20,11 @@ foreach inst [$block getInsts] {
 }
 
 # Build the trees with the trunk layers as wire model
+# Leaf nets route on M2 to M5, which the trunk model underestimates, so the leaf clusters are
+# kept to 12 sinks within 20 um. At 16 sinks and 25 um a routed ROB leaf reached 76 ps of slew at TT.
 set_wire_rc -clock -layers {M6 M7}
 clock_tree_synthesis -sink_clustering_enable -balance_levels \
-    -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
+    -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 

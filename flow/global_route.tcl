@@ -22,18 +22,18 @@ set_global_routing_layer_adjustment M2-M5 0.25
 # count that loss twice and starve the clock trunks.
 set_global_routing_layer_adjustment M6-M7 0.0
 
-# Give trunk nets double spacing
-# A trunk net lies above the last buffer level, so one of its loads is a clock buffer or a
-# clock gate with a buffer somewhere below it. A net into a gate that drives its own buffer
-# tree is trunk even though its load is a gate.
-create_ndr -name trunk -spacing {M6 0.064 M7 0.064} -width {M6 0.032 M7 0.032}
+# Route the clock nets without spacing rules
+# Double spacing on the trunks made global routing drop the rule net by net over 67 congestion
+# rounds, and in detailed routing it flagged trunk wires at the layer's own spacing from the
+# reserved-track blockages. M6 and M7 are lightly used, so the tree's rules are taken off too.
 source $::env(ROOT)/flow/trunks.tcl
-set trunks [trunk_nets $block]
-foreach net $trunks {
-    $net setNonDefaultRule [$block findNonDefaultRule trunk]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
 }
-set trunks [llength $trunks]
-puts "route: $trunks trunk nets on M6 and M7 with double spacing"
+set trunks [llength [trunk_nets $block]]
+puts "route: $trunks trunk nets on M6 and M7"
 
 # Route globally
 # Ten rounds are allowed, and any last overflowing gcells are left to the detailed router.

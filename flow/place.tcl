@@ -1,7 +1,7 @@
 # Brenta-SMI placement
 
 source $::env(ROOT)/flow/setup.tcl
-read_db $::env(BUILD)/3_2_fence.odb
+read_db $::env(BUILD)/3_2_stitch.odb
 read_constraints
 free_scan_enable
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
