@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/brenta_smi.toml
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: test test-function test-flow test-early test-scripts test-crossing model lint synth floorplan place cts route finish signoff scripts clean
+.PHONY: test test-function test-flow test-early test-scripts test-crossing model lint synth floorplan place cts route eco finish signoff scripts clean
 
 # CI entry point: the testbench and the flow side by side, then the crossing sweep and the checks on the placement
 test:
@@ -52,6 +52,10 @@ cts:
 
 route:
 	$(MAKE) -C flow route
+
+# Repair hold, slew and capacitance in both modes on the routed database
+eco:
+	$(MAKE) -C flow eco
 
 finish:
 	$(MAKE) -C flow finish

@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/objects/stamps
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -python -no_splash -exit
 
-.PHONY: all platform synth floorplan ci place cts grt route finish clean FORCE
+.PHONY: all platform synth floorplan ci place cts grt route eco finish clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -147,10 +147,38 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route
 route: $(BUILD)/5_route.odb
 	$(call run,5_3_tracks,$(ODB_PYTHON) $(FLOW)/tracks.py $(PLATFORM_OUT)/platform.tcl $<)
 
+# Time one database in both modes at both corners, one session each, as sign-off does
+define modes
+	@rm -f $(BUILD)/reports/$(1)_modes.txt
+	$(call run,$(1)_func_SS,STAGE=$(1) STAGE_DB=$(2) $(3) MODE=func CORNERS=SS SDC_FILES=$(ROOT)/constraints/func.sdc $(OPENROAD) $(FLOW)/report_mode.tcl)
+	$(call run,$(1)_func_FF,STAGE=$(1) STAGE_DB=$(2) $(3) MODE=func CORNERS=FF SDC_FILES=$(ROOT)/constraints/func.sdc $(OPENROAD) $(FLOW)/report_mode.tcl)
+	$(call run,$(1)_shift_SS,STAGE=$(1) STAGE_DB=$(2) $(3) MODE=shift CORNERS=SS SDC_FILES=$(ROOT)/constraints/shift.sdc $(OPENROAD) $(FLOW)/report_mode.tcl)
+	$(call run,$(1)_shift_FF,STAGE=$(1) STAGE_DB=$(2) $(3) MODE=shift CORNERS=FF SDC_FILES=$(ROOT)/constraints/shift.sdc $(OPENROAD) $(FLOW)/report_mode.tcl)
+	@cat $(BUILD)/reports/$(1)_modes.txt
+endef
+
+# ECO on the routed database
+$(STAMPS)/eco: FORCE
+	$(call stamp,$(FLOW)/eco.tcl $(FLOW)/modes.tcl $(FLOW)/extract.tcl $(FLOW)/report_mode.tcl,$(CTS_CORNERS) $(DROUTE_END_ITER))
+
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/eco
+	$(call run,5_4_extract,STAGE_DB=$< SPEF=$@ $(OPENROAD) $(FLOW)/extract.tcl)
+	$(call modes,5_4_route,$<,SPEF=$@)
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.spef $(STAMPS)/eco
+	$(call run,5_5_eco,CORNERS="$(CTS_CORNERS)" SPEF=$< $(OPENROAD) $(FLOW)/eco.tcl)
+
+$(BUILD)/5_eco.spef: $(BUILD)/5_eco.odb
+	$(call run,5_6_extract,STAGE_DB=$< SPEF=$@ $(OPENROAD) $(FLOW)/extract.tcl)
+	$(call modes,5_6_eco,$<,SPEF=$@)
+	$(call run,5_7_tracks,$(ODB_PYTHON) $(FLOW)/tracks.py $(PLATFORM_OUT)/platform.tcl $<)
+
+eco: $(BUILD)/5_eco.spef
+
 $(STAMPS)/finish: FORCE
 	$(call stamp,$(FLOW)/finish.tcl $(FLOW)/gds.py,)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(STAMPS)/finish
+$(BUILD)/6_final.odb: $(BUILD)/5_eco.spef $(STAMPS)/finish
 	$(call run,6_finish,CORNERS="$(CTS_CORNERS)" $(OPENROAD) $(FLOW)/finish.tcl)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
