@@ -158,10 +158,13 @@ define modes
 endef
 
 # ECO on the routed database
-$(STAMPS)/eco: FORCE
-	$(call stamp,$(FLOW)/eco.tcl $(FLOW)/modes.tcl $(FLOW)/extract.tcl $(FLOW)/report_mode.tcl,$(CTS_CORNERS) $(DROUTE_END_ITER))
+$(STAMPS)/extract: FORCE
+	$(call stamp,$(FLOW)/extract.tcl $(FLOW)/report_mode.tcl $(FLOW)/modes.tcl $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc,)
 
-$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/eco
+$(STAMPS)/eco: FORCE
+	$(call stamp,$(FLOW)/eco.tcl $(FLOW)/modes.tcl,$(CTS_CORNERS) $(DROUTE_END_ITER))
+
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract
 	$(call run,5_4_extract,STAGE_DB=$< SPEF=$@ $(OPENROAD) $(FLOW)/extract.tcl)
 	$(call modes,5_4_route,$<,SPEF=$@)
 

@@ -1,10 +1,8 @@
 # Brenta-SMI timing modes
 
 # Add the shift checks that the functional constraints leave out
-# The flow times one constraint set, the functional one with scan_en free. Hold does not depend on
-# the period, so that set already covers shift's scan paths. What it lacks is test_mode high, where
-# both resets bypass their synchronizers and are timed as inputs of their clocks. test_mode is left
-# free and each reset gets shift's minimum input delay and its hold check into the synchronizer back.
+# With test_mode high both resets bypass their synchronizers and are timed as clocked inputs, so
+# test_mode is left free and each reset gets shift's minimum input delay and its hold check back.
 # No maximum delay is added, so the bypass takes no setup check at the functional period.
 proc add_shift_checks {} {
     unset_case_analysis [get_ports test_mode]

@@ -175,8 +175,9 @@ What failed or went unchecked
   If it does, destroy those nets' wires too and run it again.
 * The incremental global route dropped the spacing rule of two clock leaf
   nets (``GRT-0273`` on ``clknet_4_0__leaf_clk_core_regs`` and
-  ``clknet_4_11__leaf_clk_core_regs``). Check in the routed result whether
-  those nets kept their double spacing.
+  ``clknet_4_11__leaf_clk_core_regs``), although no clock net and no net with
+  a rule was among the 682 that the stage routes again. Check in the routed
+  result whether those two nets kept their double spacing.
 * One round of ``repair_design`` left ten slew violators. A second round after
   the new nets are extracted may be needed.
 * The database still carries the router markers of the three passes of
