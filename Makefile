@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/brenta_smi.toml
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: test test-function test-flow test-early test-scripts test-crossing model lint synth floorplan place cts route finish signoff scripts clean
+.PHONY: test test-function test-flow test-early test-scripts test-crossing model lint synth floorplan place cts route finish handoff signoff scripts clean
 
 # CI entry point: the testbench and the flow side by side, then the crossing sweep and the checks on the placement
 test:
@@ -55,6 +55,10 @@ route:
 
 finish:
 	$(MAKE) -C flow finish
+
+# Write the hand-off views from the final database into build/handoff, with their checks
+handoff:
+	$(MAKE) -C flow handoff
 
 # Rebuild to GDS and run the whole sign-off and the team's scripts
 signoff: finish

@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/objects/stamps
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -python -no_splash -exit
 
-.PHONY: all platform synth floorplan ci place cts grt route finish clean FORCE
+.PHONY: all platform synth floorplan ci place cts grt route finish handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -157,6 +157,47 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(call run,6_gds,$(PYTHON) $(FLOW)/gds.py $(PLATFORM_OUT)/platform.tcl $(BUILD)/6_final.def $@)
 
 finish: $(BUILD)/6_final.gds
+
+# Hand-off views
+# Every view is written again from the final database on each call. The database is no prerequisite,
+# because make would otherwise rebuild the whole flow behind it.
+HANDOFF ?= $(ROOT)/build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+MODEL_CHECK_DIR := $(HANDOFF_WORK)/model_check
+export HANDOFF MODEL_CHECK_DIR KEEPOUT_FRACTION
+
+handoff:
+	@for file in $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/scan_chains.txt $(PLATFORM_OUT)/platform.tcl; do \
+	  test -f $$file || { echo "handoff: no $$file, run make finish first"; exit 1; }; done
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK) $(MODEL_CHECK_DIR)
+	@# The model sessions read the functional constraints without set_driving_cell, which write_timing_model would add to every arc.
+	@grep -v '^set_driving_cell' $(ROOT)/constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc
+	$(call run,7_1_model_SS,CORNER=SS CORNERS=SS SDC_FILES=$(HANDOFF_WORK)/func_model.sdc $(OPENROAD) $(FLOW)/timing_model.tcl)
+	$(call run,7_1_model_FF,CORNER=FF CORNERS=FF SDC_FILES=$(HANDOFF_WORK)/func_model.sdc $(OPENROAD) $(FLOW)/timing_model.tcl)
+	$(call run,7_2_abstract,$(OPENROAD) $(FLOW)/abstract.tcl && $(ODB_PYTHON) $(FLOW)/abstract.py \
+	  $(HANDOFF_WORK)/$(DESIGN)_shapes.lef $(BUILD)/6_final.odb $(PLATFORM_OUT)/platform.tcl $(HANDOFF)/$(DESIGN).lef)
+	$(call run,7_3_netlist,$(OPENROAD) $(FLOW)/netlist.tcl)
+	$(call run,7_4_sdc_func,MODE=func CORNERS=SS SDC_FILES=$(ROOT)/constraints/func.sdc $(OPENROAD) $(FLOW)/constraints.tcl)
+	$(call run,7_4_sdc_shift,MODE=shift CORNERS=SS SDC_FILES=$(ROOT)/constraints/shift.sdc $(OPENROAD) $(FLOW)/constraints.tcl)
+	@cp $(BUILD)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	@cp $(BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
+	@cp $(ROOT)/scripts/check_rules.py $(HANDOFF)/check_rules.py
+	@# The rule report records the block's state and does not stop the hand-off, but a run that leaves no report does.
+	$(call run,7_5_rules,cd $(ROOT) && { $(ODB_PYTHON) scripts/check_rules.py $(BUILD)/6_final.odb $(HANDOFF)/rules.txt || true; } && \
+	  grep -q "^reserved_tracks	" $(HANDOFF)/rules.txt)
+	@grep -h "^RULES" $(LOGS)/7_5_rules.log
+	$(call run,7_6_lef_check,cd $(ROOT) && $(ODB_PYTHON) scripts/check_lef.py $(HANDOFF)/$(DESIGN).lef $(BUILD)/6_final.odb $(PLATFORM_OUT)/platform.tcl)
+	@grep "^lef: \|^FAIL \|^LEF CHECK" $(LOGS)/7_6_lef_check.log > $(HANDOFF)/lef_check.txt; tail -n 1 $(HANDOFF)/lef_check.txt
+	$(call run,7_7_lef_check_fails,cd $(ROOT) && tests/check_lef_fails.sh $(HANDOFF)/$(DESIGN).lef $(BUILD)/6_final.odb)
+	$(call run,7_8_tile,$(PYTHON) $(ROOT)/scripts/compare_models.py tile $(HANDOFF)/$(DESIGN).v $(MODEL_CHECK_DIR)/tile.v)
+	$(call run,7_8_flat_SS,CORNER=SS CORNERS=SS SDC_FILES=$(ROOT)/constraints/func.sdc $(OPENROAD) $(ROOT)/scripts/model_flat.tcl)
+	$(call run,7_8_flat_FF,CORNER=FF CORNERS=FF SDC_FILES=$(ROOT)/constraints/func.sdc $(OPENROAD) $(ROOT)/scripts/model_flat.tcl)
+	$(call run,7_8_tile_SS,CORNER=SS sta -no_splash -exit $(ROOT)/scripts/model_tile.tcl)
+	$(call run,7_8_tile_FF,CORNER=FF sta -no_splash -exit $(ROOT)/scripts/model_tile.tcl)
+	$(call run,7_9_model_check,$(PYTHON) $(ROOT)/scripts/compare_models.py compare $(MODEL_CHECK_DIR) $(HANDOFF)/model_check.txt)
+	@grep "^MODEL CHECK" $(LOGS)/7_9_model_check.log
+	$(call run,7_9_model_check_fails,cd $(ROOT) && tests/check_models_fails.sh $(MODEL_CHECK_DIR))
+	@ls $(HANDOFF)
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM_OUT)
