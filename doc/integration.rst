@@ -1,4 +1,4 @@
-Brenta-SMI integration notes
+Brenta-SMI integration guide
 ============================
 
 Brenta-SMI is a flat ASAP7 block, ``brenta_smi``, that sits beside the compute
@@ -6,76 +6,151 @@ array of each inference tile. Its compute ports are on the north edge, the DMA
 line port on the south edge, APB on the west edge and the scan ports on the
 east edge. A square at the south-west corner is left free for the tile's
 process and thermal monitor. The function is defined in *Brenta-SMI
-interface*, and the design and layout in *Brenta-SMI specification*. These
-notes cover what you need to place the block in a tile and connect it.
+interface*, and the design and layout in *Brenta-SMI specification*. This
+guide covers what you need to place the block in a tile, connect it and time
+it.
+
+Figures marked final-12 come from the routed trial netlist of that run, which
+still has detailed-routing markers. The frozen RTL has not been routed yet, so
+the outline and pin map below hold, but every timing and power figure will be
+measured again on its database.
 
 Hand-off views
 --------------
 
-The project's Makefile builds every view from the routed database.
+``make handoff`` writes every view from the final database
+(``build/flow/6_final.odb`` and ``6_final.gds``) into ``build/handoff/`` and
+then runs the checks on them. It takes about 15 minutes on four threads.
 
-==================  ===============================================================
-view                contents
-==================  ===============================================================
-GDS                 standard cells and routing, with each macro as a placed empty cell
-abstract LEF        outline, pins, obstructions, the keep-out and reserved tracks
-Liberty             port timing models at the SS and FF corners
-netlist             Verilog of the routed block, scan chains stitched
-SPEF                parasitics extracted from the routed block
-SDC                 constraints for the func and shift modes
-rule script         the manufacturability check and its report on the routed block
-==================  ===============================================================
+====================================  ==============================================================
+file                                  contents and use
+====================================  ==============================================================
+``brenta_smi.gds``                    standard cells and routing; each macro is an empty cell
+``brenta_smi.lef``                    abstract: outline, pins, obstructions, keep-out and reserved tracks open
+``brenta_smi_func_SS.lib``            port timing model of mode func at SS, with the clock insertion delay
+``brenta_smi_func_FF.lib``            the same at FF
+``clock_arrival_SS.txt``, ``_FF``     clock arrival at the block's registers, which the port budgets count from
+``brenta_smi.v``                      netlist of the logic, scan chains stitched, without fill and taps
+``brenta_smi_physical.v``             netlist of every cell with its supply pins, fill and taps included
+``brenta_smi_SS.spef``, ``_FF``       parasitics extracted from the routed block
+``brenta_smi_func.sdc``               func constraints as applied to the routed block
+``brenta_smi_shift.sdc``              shift constraints as applied to the routed block
+``brenta_smi_scan_chains.txt``        every scan chain, stage by stage
+``check_rules.py``, ``rules.txt``     the manufacturability rule script and its report on the block
+``lef_check.txt``                     verdict of the abstract's check against the database
+``model_check.txt``                   port slacks of the models in a tile against the flat block
+====================================  ==============================================================
 
 The kit has no layout for ``fakeram_256x64``, only its abstract, so the GDS
 holds each macro as an empty cell at its place. You must merge the SRAM layout
 that the chip uses before running DRC and LVS on the tile.
 
-The abstract obstructs M1 to M7 over the block, with two exceptions. The
-keep-out is left open on M1 to M5, so that you can place the monitor and route
-to it there. The reserved M6 and M7 tracks are left open across the whole block
-for the chip's global nets. M8 and M9 are obstructed except for the supply
-pins.
+Use the abstract and the Liberty models to place, route and time the tile with
+the block as a macro. Use the netlist, the SPEF of the corner and the SDC of
+the mode for flat timing of the tile. The two SDC files are written by the
+timer after reading the block's own constraints on the routed database, so
+each port budget already names its reference register and no Tcl of the
+project is needed to read them. The SPEF files of SS and FF hold the same
+extraction, because the kit has one set of extraction rules.
 
 Outline and placement
 ---------------------
 
-The outline is a rectangle with width to height 1.3 to 1, about 183 um by
-141 um at the planned size. The final figure is set at RTL freeze and is given
-in the abstract. The keep-out is a square at the south-west corner with a side
-of one fifth of the block height. The block has no cells there and no shapes
-on M1 to M5, and no pin lies on its edges below M6.
+The outline is a rectangle of 188.838 um by 145.260 um (width to height 1.3
+to 1). The keep-out is a square of 29.052 um at the south-west corner, one
+fifth of the block height. The block has no cells there and no shapes on M1 to
+M5, and no pin lies on its edges. The abstract has no obstruction on M1 to M5
+over the square, so you can place the monitor there and route to it. ASAP7's
+technology LEF has no overlap layer, so the macro's outline still covers the
+square. Place the monitor there as a fixed instance and allow it to overlap the
+block's outline.
 
-Every fifth M6 and M7 track is reserved, counted from the kit's track offset at
-the block origin. Both layers have a 64 nm pitch, so the reserved tracks repeat
-every 320 nm. Place the block in its own orientation (R0) with its origin on a
-multiple of 320 nm from the chip origin in both axes. The reserved tracks then
-fall on the same tracks as in the rest of the chip. If you mirror the block,
-check the alignment against the abstract first.
+Every fifth M6 and M7 track is reserved for the chip's global nets. The tracks
+are counted from the kit's track offset at the block origin, 0.016 um, with
+the kit's 0.064 um pitch, so a reserved track lies at 0.016 um plus every
+multiple of 0.320 um. M6 runs east to west, so its reserved tracks are rows
+(454 of them). M7 runs north to south, so its reserved tracks are columns
+(591). The abstract leaves each reserved track open across the whole block,
+0.096 um wide: the track's wire of 0.032 um and one spacing of 0.032 um on
+either side.
+
+Place the block in its own orientation (R0) with its origin on a multiple of
+0.320 um from the chip origin in both axes, and keep the chip's M6 and M7
+track offsets at 0.016 um. The reserved tracks then fall on the same tracks as
+in the rest of the chip. If you mirror the block, the reserved tracks move
+with the die edge: check the alignment against the abstract first.
+
+The abstract's obstructions are the block's own shapes, merged by the abstract
+writer, with the keep-out, the reserved tracks and one spacing around every
+pin cut out. The implant layers are kept as the cells draw them.
+
+Pin map
+-------
+
+Every signal pin sits on the die edge, 0.192 um deep, on the middle of a track.
+Pins on M4 and M5 are 0.024 um wide and pins on M6 and M7 are 0.032 um wide. No
+pin lies on a reserved track. The figures in this table are read from the
+database and are checked against the abstract by ``make handoff``.
+
+======  =====  ===================  ========================================================
+edge    pins   layers               order
+======  =====  ===================  ========================================================
+north   402    M5 (308), M7 (94)    west to east: rd0, rd1, wr0, ``clk_core``, ``rst_core_n``,
+                                    wr1, rd2, rd3
+south   1,037  M5 (782), M7 (255)   west to east, from 30.1 um: the DMA line bits by bank,
+                                    with the control pins after bank 3
+west    84     M4 (65), M6 (19)     south to north, from 32.1 um: ``pclk``, ``presetn``,
+                                    ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,
+                                    ``prdata``, ``pready``, ``pslverr``, ``irq``
+east    34     M4 (28), M6 (6)      south to north, from 60.7 um: ``scan_en``,
+                                    ``test_mode``, ``scan_in[0:15]``, ``scan_out[0:15]``
+======  =====  ===================  ========================================================
+
+Each compute stream on the north edge is a group of ``valid``, ``ready``,
+``last`` (read streams only) and then its 64 data bits in ascending order.
+``clk_core`` is on M7 at 94.480 um, the middle of the edge, with
+``rst_core_n`` beside it. On the south edge, bank b carries request and
+response bits ``64b`` to ``64b+63`` in pairs, centred on the bank's macro. The
+control group (``dma_req_valid``, ``dma_req_ready``, ``dma_req_write``,
+``dma_req_row``, ``dma_rsp_valid``, ``dma_rsp_ready``) lies between 93.7 um and
+95.3 um. Take the exact position and layer of each pin from the abstract.
 
 Clocks and resets
 -----------------
 
-==============  =====  ==================  ===========================================
+==============  =====  ==================  ==========================================
 port            edge   clock               note
-==============  =====  ==================  ===========================================
+==============  =====  ==================  ==========================================
 ``clk_core``    north  1.176 ns in func    pin on M7 at the middle of the edge
 ``rst_core_n``  north  clk_core            next to ``clk_core``
 ``pclk``        west   10 ns               asynchronous to ``clk_core``
 ``presetn``     west   pclk                next to ``pclk``
-==============  =====  ==================  ===========================================
+==============  =====  ==================  ==========================================
 
-The block contains its whole clock tree from the ``clk_core`` pin. Its
-insertion delay is given in the Liberty model, and you balance the tile's clock
-to that pin. The two clocks have no phase relation, and the block's constraints
-treat them as asynchronous.
+The block contains its whole clock tree from each clock pin. The two clocks
+have no phase relation, and the block's constraints treat them as
+asynchronous. Every crossing between them passes a two-stage synchronizer or
+is a descriptor field that is stable when it is loaded.
 
 Each reset is active low and passes a two-stage synchronizer in its own clock
-domain. You can therefore drive it from the tile's reset tree without timing it
-to the clock. Hold a reset low for at least one full period of its own clock so
-that the synchronizer samples it. The logic enters reset two edges after the
-pin falls and leaves it two edges after the pin rises. Each reset may be
-asserted alone, in mid-traffic, and the behaviour of each case is given in
-*Brenta-SMI interface*, section Resets.
+domain, so you can drive it from the tile's reset tree without timing it to the
+clock. The constraints bound each reset input to one clk_core period
+(1.176 ns) to its synchronizer and check no hold there. The logic enters reset
+two edges of its own clock after the pin falls and leaves it two edges after
+the pin rises. Hold a reset low for at least one full period of its own clock
+so that the synchronizer samples it. Each reset may be asserted alone, in
+mid-traffic:
+
+* A core reset clears every stream, window, ROB, the scheduler and the DMA
+  buffers, keeps the scratchpad contents, and holds every compute and DMA
+  valid and ready output low while it lasts. Each stream whose START the APB
+  side had accepted and whose end it had not seen reports ABORTED.
+* An APB reset clears every APB register and holds ``pready`` low. Streams
+  already running go on to their end without reporting DONE or ABORTED.
+
+The full behaviour of each case is given in *Brenta-SMI interface*, section
+Resets. With ``test_mode`` high, both synchronizers are bypassed and each reset
+acts directly on the logic. That is used only in shift.
 
 Port budgets
 ------------
@@ -92,27 +167,74 @@ APB                     west   pclk      4.0 ns        4.0 ns         5.965 ns
 every port in shift     all    10 ns     3.0 ns        3.0 ns         6.965 ns
 ======================  =====  ========  ============  =============  ==============
 
+The budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The constraints take the register whose arrival lies
+nearest that mean as the reference of every input and output delay. The
+arrival measured from the clock pin, with no driver on the pin, is:
+
+==========  ======  ====================  ==========================================
+clock       corner  mean arrival          reference register, early to late (OCV)
+==========  ======  ====================  ==========================================
+clk_core    SS      258.4 ps              236.8 to 280.0 ps
+clk_core    FF      157.5 ps              145.6 to 169.4 ps
+pclk        SS      107.1 ps              97.8 to 116.5 ps
+pclk        FF      69.1 ps               63.7 to 74.5 ps
+==========  ======  ====================  ==========================================
+
+These are the final-12 figures, and ``make handoff`` writes them for the
+current database into ``clock_arrival_SS.txt`` and ``clock_arrival_FF.txt``.
+Balance the tile's clock tree so that the registers that drive and capture the
+block's ports see the clock that much after the block's clock pin. The
+Liberty models give the spread of the block's own tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pins.
+
 Every port is modelled as driven by ``BUFx4_ASAP7_75t_L`` and loaded with
 4 fF. The minimum input and output delay is 0, so hold is met with no delay
 outside the block. Every compute and DMA port starts or ends at a register next
-to its pin. In func, ``scan_in`` and ``scan_out`` carry no data and have no
-budget. The north pins are grouped by stream in the order rd0, rd1, wr0, then
-the clock and reset, then wr1, rd2, rd3 from west to east. The DMA pins are
-grouped by bank from west to east, starting east of the keep-out.
+to its pin. In func, ``scan_in`` and ``scan_out`` carry no data, so their setup
+is not checked, but their hold is.
+
+Timing with the models
+----------------------
+
+Each Liberty model was written in an OpenROAD session of its own corner, from
+the routed database with extracted parasitics and the func constraints without
+their driving cells, so no driver delay is counted into its arcs. Load the SS
+model for setup and the FF model for hold, each in its own corner.
+
+Note the following limits of the models, which ``model_check.txt`` measures:
+
+* The models hold no derate. Apply the tile's on-chip variation to the block
+  instance as to any cell. On final-12 the models with a 5% derate read up to
+  32 ps more setup slack at the inputs than the flat block with its own
+  derates, because a flat run derates the path and the clock inside the block
+  apart.
+* Each clock-to-output and combinational arc holds only the latest delay.
+  A hold check that ends at one of the block's outputs is therefore optimistic
+  with the models (by up to 264 ps at FF on final-12). Judge hold at the
+  block's outputs with the netlist and SPEF, or keep the 0 ps minimum output
+  delay of the budgets, which the block meets on its own.
+
+Without derates, a tile run of the models reproduces the flat block's worst
+port slack of each group within 6 ps at SS and FF (*Brenta-SMI runs*, record
+handoff).
 
 Power
 -----
 
-The supply pins (VDD and VSS) are vertical straps on M9. M8 and M9 carry only
-power inside the block. Connect the chip's grid to the M9 straps along their
-full length, to avoid adding drop at the block boundary.
+The supply pins are vertical straps on M9: 16 of VDD and 17 of VSS, each
+1.6 um wide, from 1.071 um to 144.189 um. Each net repeats every 11.52 um. M8
+and M9 carry only power inside the block. Connect the chip's grid to the M9
+straps along their full length, to avoid adding drop at the block boundary.
 
 The block's own limit is 3% static drop on each rail, 21 mV at the typical
-corner, measured from its M9 pins. The drop in the chip's grid up to those pins
-adds to it, so the chip's share must be kept within whatever remains of the
-tile's total. The macro power in the block's figures comes from the SRAM
-Liberty, which is typical-only. It is about 0.8 mW per macro above the 1.5 mW
-per macro that the chip budget assumes, so the block's figures are
+corner, measured from its M9 pins. On final-12 the sign-off run measured
+33.5 mW at the typical corner (19.5 mW of it in the macros) and 7.6 mV (1.08%)
+of static drop, with the grid fed along every M9 strap. The drop in the
+chip's grid up to those pins adds to it, so the chip's share must be kept
+within whatever remains of the tile's total. The macro power comes from the
+SRAM Liberty, which is typical-only. It is about 0.8 mW per macro above the
+1.5 mW per macro that the chip budget assumes, so the block's figures are
 conservative.
 
 Scan
@@ -129,29 +251,30 @@ port           edge   use
 
 Chain 15 holds the pclk domain and chains 0 to 14 the clk_core domain, so no
 chain crosses clock domains. Shift at 100 MHz on both clocks with ``scan_en``
-and ``test_mode`` high. With ``test_mode`` high, ``rst_core_n`` and
-``presetn`` act directly on the logic. The scan flops have only an inverting
-output, so every stage inverts the data and a chain of odd length returns the
-pattern inverted. Take the chain lengths from the scan insertion report that
-comes with the netlist. The macros are disabled while ``scan_en`` is high.
+and ``test_mode`` high, which is mode shift and its constraints. With
+``test_mode`` high, ``rst_core_n`` and ``presetn`` act directly on the logic.
+The scan flops have only an inverting output, so every stage inverts the data
+and a chain of odd length returns the pattern inverted. Take the chain
+lengths from ``brenta_smi_scan_chains.txt``. On final-12 chains 0 to 2 have
+671 stages, chains 3 to 14 have 670 and chain 15 has 928. The macros are
+disabled while ``scan_en`` is high.
 
 In functional mode, tie ``scan_en`` and ``test_mode`` low.
 
 Status at hand-off
 ------------------
 
-The table lists what each hand-off release has been checked against. Any
-item that is not signed off stays listed with its best figure and cause.
+The table lists what the hand-off views have been checked against. Any item
+that is not signed off stays listed with its best figure and cause in the
+project's pending list.
 
-==============================================  ===========================================
+==============================================  ===================================================
 item                                            state
-==============================================  ===========================================
-placement at 1.176 ns, SS, OCV                  met, +23.9 ps worst setup slack
-clk_core skew within 80 ps                      missed on the 12-entry tree, 118.1 ps at SS
-routing and GDS                                 not finished
-sign-off run at every corner and mode           not yet run
-manufacturability rule script, zero violations  not yet run
-static IR drop                                  not yet run
-Liberty models at SS and FF                     not yet built
-abstract LEF                                    not yet built
-==============================================  ===========================================
+==============================================  ===================================================
+routing and GDS                                 final-12 only, with detailed-routing markers left
+sign-off run at every corner and mode           final-12: SIGNOFF FAIL (hold, DRC, LVS, router)
+manufacturability rule script, zero violations  final-12: 281 trunk-layer violations
+static IR drop                                  final-12: 7.6 mV (1.08%), fed along every M9 strap
+abstract LEF                                    built, and checked against the final-12 database
+Liberty models at SS and FF                     built, and checked in a tile against flat timing
+==============================================  ===================================================

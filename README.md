@@ -44,6 +44,7 @@ has not been routed. Run records are in `runs/`, starting with
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | frozen RTL (9f49ba6) |
 | coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | frozen RTL (9f49ba6) |
 | manufacturability rules | 0 violations | 281 trunk-layer violations, **missed** | `final-12`, `scripts/check_rules.py` |
+| hand-off views | abstract and models checked | abstract matches the database, models within 5.4 ps of flat timing without derates (hold at the outputs not modelled) | `handoff-12`, `runs/handoff.rst` |
 | routed, GDS, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup met (+7.6 ps at SS), hold -17.9 ps, 493 DRC markers, 310 LVS shorts, 9,792 router markers | `final-12`, see `signoff/pending` |
 
 ## RTL freeze
@@ -73,6 +74,7 @@ message.
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages, a database each in `build/flow`; `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
 | `make signoff` | rebuild to GDS, run the whole sign-off and the team's own scripts |
+| `make handoff` | write the hand-off views from `build/flow/6_final.odb` into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, `doc/integration.rst`) |
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, together with OpenROAD, Yosys (with `read_slang`), Verilator,
