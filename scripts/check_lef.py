@@ -113,9 +113,10 @@ print(f"lef: {signal} signal pins and {supply} supply pins checked")
 shapes = {}
 for box in master.getObstructions():
     shapes.setdefault(box.getTechLayer().getName(), []).append(("obstruction", box))
-for name, (mterm, boxes) in ((m.getName(), (m, [b for p in m.getMPins() for b in p.getGeometry()])) for m in master.getMTerms()):
-    for box in boxes:
-        shapes.setdefault(box.getTechLayer().getName(), []).append((f"pin {name}", box))
+for mterm in master.getMTerms():
+    for mpin in mterm.getMPins():
+        for box in mpin.getGeometry():
+            shapes.setdefault(box.getTechLayer().getName(), []).append((f"pin {mterm.getName()}", box))
 
 # Check that no obstruction covers a pin of its layer
 for mterm in master.getMTerms():
@@ -136,7 +137,8 @@ if keepout is None:
     print("LEF CHECK FAIL: the database has no keep-out blockage at the die origin")
     sys.exit(1)
 side = keepout[2] - keepout[0]
-fraction = float(os.environ.get("KEEPOUT_FRACTION", "0.2"))
+config = open(os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk")).read()
+fraction = float(os.environ.get("KEEPOUT_FRACTION") or re.search(r"^KEEPOUT_FRACTION\s*:=\s*(\S+)", config, re.M).group(1))
 if keepout[3] - keepout[1] != side or abs(side - fraction * die.dy()) > 270:
     fail("keepout/size", f"{side / dbu:.3f} um square, the rule is {fraction} of the height")
 for layer in KEEPOUT_LAYERS:
@@ -156,7 +158,7 @@ for name, axis, offset, pitch, step in re.findall(r"\{(\S+) (\S+) (\S+) (\S+) (\
     half = layer.getWidth() // 2 + layer.getSpacing()
     first = int(round(float(offset) * dbu))
     every = int(round(float(step) * dbu))
-    if every != 5 * int(round(float(pitch) * dbu)) or first != int(round(float(offset) * dbu)):
+    if every != 5 * int(round(float(pitch) * dbu)):
         fail("tracks/rule", f"{name} reserves every {every / dbu:.3f} um, not every fifth track")
     extent = die.yMax() if axis == "y" else die.xMax()
     bands[name] = (axis, half, list(range(first, extent, every)))
