@@ -64,11 +64,12 @@ finish:
 handoff:
 	$(MAKE) -C flow handoff
 
-# Rebuild to GDS and run the whole sign-off and the team's scripts
+# Rebuild to GDS through the ECO, run the whole sign-off, the team's scripts and the hand-off views
 signoff: finish
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/brenta_smi || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/brenta_smi || status=1; \
 	$(MAKE) scripts || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # Run the team's own checks on the final database, all of them, and fail if any failed

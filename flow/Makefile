@@ -117,7 +117,7 @@ $(STAMPS)/cts: FORCE
 	$(call stamp,$(FLOW)/cts.tcl,$(CTS_CORNERS))
 
 $(STAMPS)/repair: FORCE
-	$(call stamp,$(FLOW)/repair.tcl $(FLOW)/balance.tcl $(FLOW)/latency.tcl $(FLOW)/scan.py,$(CTS_CORNERS))
+	$(call stamp,$(FLOW)/repair.tcl $(FLOW)/balance.tcl $(FLOW)/latency.tcl $(FLOW)/scan.py $(FLOW)/modes.tcl,$(CTS_CORNERS))
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts
 	$(call run,4_1_cts,CORNERS="$(CTS_CORNERS)" $(OPENROAD) $(FLOW)/cts.tcl)
@@ -127,25 +127,31 @@ $(BUILD)/4_2_reorder.odb: $(BUILD)/4_1_cts.odb $(STAMPS)/repair
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_2_reorder.odb
 	$(call run,4_3_repair,CORNERS="$(CTS_CORNERS)" $(OPENROAD) $(FLOW)/repair.tcl)
+	$(call modes,4_3_cts,$@,)
 
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/grt: FORCE
-	$(call stamp,$(FLOW)/global_route.tcl $(FLOW)/trunks.tcl,$(CTS_CORNERS))
+	$(call stamp,$(FLOW)/global_route.tcl $(FLOW)/trunks.tcl $(FLOW)/modes.tcl,$(CTS_CORNERS))
 
 $(STAMPS)/route: FORCE
 	$(call stamp,$(FLOW)/route.tcl,$(DROUTE_END_ITER))
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt
 	$(call run,5_1_grt,CORNERS="$(CTS_CORNERS)" $(OPENROAD) $(FLOW)/global_route.tcl)
+	$(call modes,5_1_grt,$@,)
 
 grt: $(BUILD)/5_1_grt.odb
+	$(call run,5_1_maps,$(ODB_PYTHON) $(FLOW)/maps.py $< --congestion $(BUILD)/reports/5_1_congestion.png \
+	  --table $(BUILD)/reports/5_1_layers.txt --density $(BUILD)/reports/5_1_density.png)
 
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route
 	$(call run,5_2_route,$(OPENROAD) $(FLOW)/route.tcl)
 
 route: $(BUILD)/5_route.odb
 	$(call run,5_3_tracks,$(ODB_PYTHON) $(FLOW)/tracks.py $(PLATFORM_OUT)/platform.tcl $<)
+	$(call run,5_3_markers,$(ODB_PYTHON) $(FLOW)/maps.py $< --markers $(BUILD)/reports/5_2_markers.png \
+	  --report $(BUILD)/reports/5_2_route_drc.rpt)
 
 # Time one database in both modes at both corners, one session each, as sign-off does
 define modes

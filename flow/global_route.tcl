@@ -1,10 +1,12 @@
 # Brenta-SMI global routing
 
 source $::env(ROOT)/flow/setup.tcl
+source $::env(ROOT)/flow/modes.tcl
 read_db $::env(BUILD)/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
 free_scan_enable
+add_shift_checks
 global_connect
 set block [ord::get_db_block]
 
@@ -37,23 +39,18 @@ puts "route: $trunks trunk nets on M6 and M7"
 
 # Route globally
 # Ten rounds are allowed, and any last overflowing gcells are left to the detailed router.
-# Each failed round drops the spacing rule of some trunk nets and starts over, and fifty rounds
-# took over fifteen minutes each here for an overflow of a few dozen gcells.
 apply_padding
 global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $::env(BUILD)/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 set reports $::env(BUILD)/reports
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_paths.txt
+report_all_modes 5_1_grt
 
 # Repair timing with the global routes
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin 10
+repair_hold_all_modes 10
 join_fences
 apply_padding
 detailed_placement
@@ -65,18 +62,14 @@ estimate_parasitics -global_routing
 # Legalization moved some hold buffers at the SRAM pins by up to 38 um and left -13.8 ps of hold
 # at the fast corner, so a second, smaller round follows on the new routes.
 global_route -start_incremental
-repair_timing -hold -hold_margin 10
+repair_hold_all_modes 10
 join_fences
 apply_padding
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_repaired_paths.txt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_repaired_hold.txt
+report_all_modes 5_1_grt_repaired
 
 # List trunk nets with guides below M6
 # The clock range of set_routing_layers is not a hard limit for the global router, so a trunk
