@@ -288,3 +288,33 @@ only when that run is recorded under ``runs/`` and passes.
        (``final-12``) the rule script found 281 trunk-layer violations, on
        nets into clock gates and on gated subtree roots, so the rule is
        defined in both places but not yet met (*Clock tree and routing runs*).
+   * - R18
+     - On the routed trial netlist the response crossbar had gathered below
+       the macro row at the south mouth of the channel between banks 4 and 5.
+       Every read word left its channel southwards and crossed the row back
+       north to its ROB, and the router's markers, the DRC markers and the LVS
+       shorts crowded at that mouth. The north half of the core was packed to
+       62% while the core averaged 43.7%.
+     - high
+     - Fences that follow the read-return path (*Brenta-SMI specification*,
+       Regions and pins): each bank's logic in its channel, the crossbar in a
+       band along the north side of the row, each ROB under its own read pins
+       and the APB registers in a strip on the west edge.
+     - Run ``r1`` in *Routing closure runs*: congestion and marker maps,
+       marker count per detailed-routing pass.
+     - Global routing had no overflow in its first round and no hot spot at
+       the channel mouths. The router's markers fell to 24,827 and 4,852 after
+       two passes, against 35,024 and 11,070.
+   * - R19
+     - The plan gave every trunk net a double-spacing rule. Global routing then
+       ended each round with overflow on M6 and M7 and dropped the rule net by
+       net over 67 rounds, and detailed routing marked trunk wires that stood
+       at the layer's own spacing from the reserved-track blockages (1,414 and
+       754 spacing markers on M6 and M7 in the first pass of ``route-12``).
+     - medium
+     - Clock nets carry no spacing rule. The layer range M6 to M7 stays.
+     - Run ``r1`` in *Routing closure runs*, and *Clock trunks and reserved
+       tracks*.
+     - 188 spacing markers on M6 and none on M7 after the first pass. The
+       trunk-layer rule itself is checked by ``scripts/check_rules.py`` on the
+       final database.

@@ -500,11 +500,29 @@ and drop into the channels, because the macros block only M1 to M4.
 Regions and pins
 ~~~~~~~~~~~~~~~~
 
-The APB slave, descriptors and synchronizers fill the west end of the north
-band, next to the APB pins. The scheduler is placed at the middle of
-the row's north edge so that the wire to the farthest channel stays near
-90 um. The scripts find macros and ports by query and place them from the bank
-index and the interface, so a change of outline moves everything with it.
+Placement starts from fences that follow the read-return path. Each bank's read
+register feeds both the DMA response entries to the south and the response
+crossbar to the north, so it stays in its channel with the rest of the bank's
+logic. The crossbar is fenced in a band about 6 um deep along the north side of
+the macro row, across the row's width, at about 30% density. Each bank's read
+word leaves its channel northwards into that band, the select terms of every
+bank lie side by side in it, and each stream's word is gathered along the band
+and registered on its way to the ROB. Each ROB, with its port register, is
+fenced against the north edge under its own read pins at about 50% density.
+The rd0 and rd1 ROBs share the span between the APB strip and the end of the
+rd1 pins, and the rd2 and rd3 ROBs sit under their own pins. The APB registers
+are fenced in a strip along the west edge, beside and above the macro row, next
+to the APB pins. The address generators, windows, scheduler, write buffers and
+synchronizers are placed freely between these fences, and the DMA buffers fill
+the band below the row. The scripts find macros, units and ports by query and
+derive every fence from the row, the keep-out and the pin spans, so a change of
+outline moves everything with it.
+
+The fences replaced a placement in which the crossbar had gathered as one
+cluster below the row, at the south mouth of the channel between banks 4 and 5,
+so that every read word went south out of its channel and back north across the
+row. That cluster was where detailed routing left most of its markers
+(*Routing closure runs*).
 
 =====  ======  ==========================================================
 edge   pins    order
@@ -545,10 +563,14 @@ The ``clk_core`` pin is on M7 at the middle of the north edge. Clock tree
 synthesis builds the whole tree, so the gated branches are balanced, with its
 wire model on M6 and M7. The SRAM clock pins are moved from the macro tree to
 the register tree, so that each macro is balanced with the registers that
-launch its grant and capture its read word. A clock net is a trunk when none of its loads is a
-register, a macro or a clock gate. Before global routing, every trunk net gets
-the layer range M6 to M7 and a double-spacing rule. The same rule holds for
-pclk. No clock buffer is placed in the keep-out or over a macro.
+launch its grant and capture its read word. A clock net is a trunk when one of
+its loads is a clock buffer, or a clock gate whose output net is a trunk. The
+tree's dummy loads do not count. Before global routing, every trunk net gets
+the layer range M6 to M7, and pclk is routed the same way. Clock nets carry no
+spacing rule, because M6 and M7 are lightly used and a double-spacing rule made
+global routing drop it net by net over many congestion rounds. Leaf clusters
+hold at most 12 sinks within 20 um, since the leaf nets route on M2 to M5. No
+clock buffer is placed in the keep-out or over a macro.
 
 The skew limit is 80 ps over clk_core's registers and macro clock pins. The
 project's own script measures it after clock tree synthesis and after routing.

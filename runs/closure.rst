@@ -1,0 +1,112 @@
+Routing closure runs
+====================
+
+These runs take the frozen RTL (9f49ba6, 51,099 cells) from placement through
+detailed routing. Each attempt is judged at global routing and after the first
+passes of the detailed router before it is allowed to run on. The pictures are
+in ``runs/images``. Congestion maps show, for each global-routing cell, the
+usage of M2 to M7 together over their capacity as the global router records
+it, from white (empty) over yellow to red (full) and black (over capacity).
+Blocked tracks count as used, so the macros and the keep-out read full.
+
+Starting point
+--------------
+
+In ``final-12`` (trial netlist, *Clock tree and routing runs*) the response
+crossbar had gathered as one dense cluster below the macro row, at the south
+mouth of the channel between banks 4 and 5. Every read word went south out of
+its channel into that cluster and back north across the row to the ROBs, and
+the router's markers, the DRC markers and the LVS shorts crowded there. The
+north half of the core was packed to the placement density of 62%, and the
+east and south-east held little logic (``final12_congestion.png``).
+
+r1: fences from the read-return path
+------------------------------------
+
+Commit 893d210 places the read-return path by fences that
+``flow/regions.py`` derives from the macro row, the keep-out and the pin spans
+before global placement:
+
+* each channel holds its two banks' logic, so that the read register stays
+  between the macro pins and feeds the DMA response entries to the south and
+  the crossbar to the north,
+* the crossbar is a band about 6 um deep along the north side of the row,
+  across its width, at 32% density,
+* each ROB with its port register sits against the north edge under its own
+  read pins at 54% to 55% (rd0 and rd1 share the span east of the APB strip),
+* the APB registers fill a strip along the west edge, beside and above the row,
+  at 51%.
+
+The placer adds the area of every placement blockage to each fence, wherever
+the blockage lies, and stopped with GPL-0301 on the ROB fences (427%). The
+keep-out has no rows, so its blockage is lifted for global placement alone and
+put back afterwards. The same commit takes the spacing rules off the clock
+nets, since double spacing had made global routing drop the rule net by net
+over 67 congestion rounds and caused the M6 and M7 spacing markers
+(*Clock trunks and reserved tracks*), and it limits leaf clusters to 12 sinks
+within 20 um.
+
+Placement and the tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+The unit-coloured placement is ``r1_placement.png``. The crossbar (orange) lies
+in its band above the row, each ROB (blue) under its pins, and the scheduler,
+windows and address generators fill the middle of the north band. Over 5 um
+bins the mean density is 40.2% and the 90th percentile 60.0%, against 45.5%
+and 78.2% in ``final-12``.
+
+=====================  ==========  ==========
+figure                 final-12    r1
+=====================  ==========  ==========
+setup at placement     \-          +15.8 ps
+setup after the tree   \-          +0.3 ps
+hold after the tree    \-          +9.6 ps
+clk_core skew, SS      92.2 ps     61.1 ps
+=====================  ==========  ==========
+
+The skew is on estimated wires (``scripts/clock_skew.sh`` on the global-route
+database: 61.1, 56.3 and 54.8 ps at SS, TT and FF). The frozen RTL's earlier
+tree (``route-12b``) read 92.2 ps.
+
+Global routing
+~~~~~~~~~~~~~~
+
+Global routing finished in its first round with no overflow, in 875 s with its
+repair, against 1,337 s for ``grt-12c``::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        510552   216330      42.37%   0 / 0 / 0
+   M3        719737   296318      41.17%   0 / 0 / 0
+   M4        555342   167555      30.17%   0 / 0 / 0
+   M5        592270   117749      19.88%   0 / 0 / 0
+   M6        439775    89024      20.24%   0 / 0 / 0
+   M7        438167    34988       7.99%   0 / 0 / 0
+
+The total wire is 649,114 um (``grt-12c``: 704,844 um). Setup was -55.7 ps
+before repair, on a descriptor path from the APB strip into an address
+generator, and +0.7 ps after it, with hold at +10.0 ps at FF. The congestion
+map (``r1_congestion.png``) has no hot spot at the channel mouths. The warmest
+areas are the strip beside the row on the west and the south-west corner east
+of the keep-out, where the DMA pins of bank 0 are pushed east of the keep-out.
+Nine trunk nets still have guides below M6 away from their pins
+(``reports/5_1_trunk_guides.txt``).
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Detailed routing ran on 12 threads with about 24 GB at its peak.
+
+======  ===============  ===============
+pass    final-12         r1
+======  ===============  ===============
+1       35,024           24,827
+2       11,070           4,852
+======  ===============  ===============
+
+A pass took 11 minutes against 29 to 41 on 8 threads. After the first pass the
+markers were mostly end-of-line keep-out on M2 (8,094), M2 shorts (2,419) and
+rechecks, with 188 metal-spacing markers on M6 and none on M7 (``route-12``:
+1,414 and 754). After the second pass they are spread thinly over the north
+band (``r1_markers_pass2.png``), with one dense spot of 562 markers at the
+south-west corner just east of the keep-out (M3 and M4 end-of-line and spacing
+on DMA nets and the rails).
