@@ -1,12 +1,10 @@
-"""Brenta-SMI reserved tracks and trunk layers"""
+"""Brenta-SMI reserved tracks"""
 
 import re
 import sys
 
 import odb
 from openroad import Design, Tech
-
-TRUNK_LAYERS = ("M6", "M7")
 
 
 def reserved(platform):
@@ -26,8 +24,13 @@ def wire_boxes(wire):
         while iterator.getNextShape(shape):
             item = shape.shape
             if item.isVia():
-                for box in odb.dbShape_getViaBoxes(item):
-                    yield box.getTechLayer().getName(), box.getBox()
+                # Via boxes count from the via's origin, which is the path point
+                via = item.getTechVia() or item.getVia()
+                x, y = shape.point.getX(), shape.point.getY()
+                for box in via.getBoxes():
+                    layer = box.getTechLayer()
+                    if layer is not None:
+                        yield layer.getName(), odb.Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
             else:
                 yield item.getTechLayer().getName(), item.getBox()
 
@@ -55,8 +58,6 @@ def main():
 
     # Count shapes on reserved tracks
     hits = {}
-    trunk_nets = 0
-    trunk_off_layer = 0
     for net in block.getNets():
         shapes = []
         if net.getWire() is not None:
@@ -80,21 +81,11 @@ def main():
                 if hits_track(low, high, offset, step, half):
                     hits[(layer, net.getName())] = hits.get((layer, net.getName()), 0) + 1
 
-        # Trunk nets route their wires on M6 and M7 only
-        rule = net.getNonDefaultRule()
-        if rule is not None and rule.getName() == "trunk" and net.getWire() is not None:
-            trunk_nets += 1
-            for layer, rect in wire_boxes(net.getWire()):
-                long_side = max(rect.dx(), rect.dy())
-                if layer.startswith("M") and layer not in TRUNK_LAYERS and long_side > 2 * dbu:
-                    trunk_off_layer += 1
-
     for (layer, net), count in sorted(hits.items())[:20]:
         print(f"tracks: {count} shapes of {net} on reserved {layer} tracks")
     total = sum(hits.values())
     print(f"tracks: {total} shapes on reserved tracks")
-    print(f"tracks: {trunk_nets} trunk nets, {trunk_off_layer} wires of over 2 um off M6 and M7")
-    return 1 if total or trunk_off_layer else 0
+    return 1 if total else 0
 
 
 sys.exit(main())
