@@ -47,8 +47,10 @@ set reports $::env(BUILD)/reports
 report_all_modes 5_1_grt
 
 # Repair timing with the global routes
+# Slew and capacitance are repaired to 90% of their limits, because the extracted routes of r1
+# read up to 6% more slew than the global routes on high-fanout nets of the ROBs and APB registers.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
 repair_hold_all_modes 10
 join_fences
