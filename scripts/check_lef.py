@@ -5,6 +5,7 @@ import re
 import sys
 
 import odb
+from check_rules import covered_tracks, shapes_of
 
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4", "M5")
 SUPPLY_LAYER = "M9"
@@ -166,35 +167,17 @@ for name, (axis, half, positions) in sorted(bands.items()):
     closed = 0
     for kind, box in shapes.get(name, []):
         low, high = (box.yMin(), box.yMax()) if axis == "y" else (box.xMin(), box.xMax())
-        for position in positions:
-            if low < position + half and high > position - half:
-                closed += 1
-                fail("tracks/closed", f"{kind} on {name} covers the reserved track at {position / dbu:.3f} um")
+        for position in covered_tracks(low, high, positions, half):
+            closed += 1
+            fail("tracks/closed", f"{kind} on {name} covers the reserved track at {position / dbu:.3f} um")
     print(f"lef: {len(positions)} reserved tracks on {name} checked, {closed} covered")
 
 
 # Check that the layout leaves the openings empty
 def layout_shapes():
     for net in block.getNets():
-        wire = net.getWire()
-        if wire is not None:
-            iterator = odb.dbWirePathItr()
-            iterator.begin(wire)
-            path = odb.dbWirePath()
-            path_shape = odb.dbWirePathShape()
-            while iterator.getNextPath(path):
-                while iterator.getNextShape(path_shape):
-                    shape = path_shape.shape
-                    if shape.isVia():
-                        via = shape.getTechVia() or shape.getVia()
-                        x, y = path_shape.point.getX(), path_shape.point.getY()
-                        for box in via.getBoxes():
-                            layer = box.getTechLayer()
-                            if layer is not None and layer.getType() == "ROUTING":
-                                yield net.getName(), layer, odb.Rect(box.xMin() + x, box.yMin() + y,
-                                                                     box.xMax() + x, box.yMax() + y)
-                    else:
-                        yield net.getName(), shape.getTechLayer(), shape.getBox()
+        for layer, box, _ in shapes_of(net):
+            yield net.getName(), layer, box
         for swire in net.getSWires():
             for box in swire.getWires():
                 if box.isVia():
@@ -224,12 +207,12 @@ for net_name, layer, box in layout_shapes():
     if name in bands:
         axis, half, positions = bands[name]
         low, high = (box.yMin(), box.yMax()) if axis == "y" else (box.xMin(), box.xMax())
-        # A reserved track needs its own width and one spacing clear on either side
+        # Test only the tracks next to the shape's lower edge, because a shape that covers any reserved
+        # track also covers one of these.
         index = (low - positions[0]) // (positions[1] - positions[0])
-        for position in positions[max(index - 1, 0):index + 2]:
-            if low < position + half and high > position - half:
-                found += 1
-                fail("layout/tracks", f"{net_name} on {name} within a spacing of the reserved track at {position / dbu:.3f} um")
+        for position in covered_tracks(low, high, positions[max(index - 1, 0):index + 2], half):
+            found += 1
+            fail("layout/tracks", f"{net_name} on {name} within a spacing of the reserved track at {position / dbu:.3f} um")
 print(f"lef: layout traced, {found} shapes in the openings")
 
 # Report
