@@ -17,7 +17,7 @@ fi
 [ -n "$database" ] && [ -f "$database" ] || { echo "SKEW FAIL: no database ${database:-after the tree in build/flow}"; exit 1; }
 [ -f build/platform/platform.tcl ] || { echo "SKEW FAIL: no build/platform/platform.tcl"; exit 1; }
 limit="${2:-80}"
-out="${SKEW_OUT:-build/scanshift/skew}"
+out="${SKEW_OUT:-build/skew}"
 mkdir -p "$out"
 echo "skew: $database against $limit ps, logs in $out"
 

@@ -2,6 +2,7 @@
 # Four-state check without a reset
 set -u
 netlist="${1:-build/flow/1_synth.v}"
+mkdir -p build/xcheck
 echo "running the four-state check with both resets left released"
 if scripts/xcheck.sh "$netlist" +hold_reset=0 > build/xcheck/no_reset.log 2>&1; then
     echo "XCHECK SELF-TEST FAIL: the run without reset passed"

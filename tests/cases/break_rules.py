@@ -23,9 +23,9 @@ def add_segment(net, layer_name, x0, y0, x1, y1):
     encoder.end()
 
 
-# Route a trunk net 5 um on M3
-trunk = next(net for net in block.getNets()
-             if net.getSigType() == "CLOCK" and net.getNonDefaultRule() is not None)
+# Route the clock root, a trunk net, 5 um on M3
+# The root is taken from its port, because clock nets no longer carry a spacing rule to find them by.
+trunk = block.findBTerm("clk_core").getNet()
 x, y = trunk.getITerms()[0].getInst().getLocation()
 add_segment(trunk, "M3", x, y, x, y + 5 * dbu)
 print(f"break: {trunk.getName()} gets 5 um of M3")
