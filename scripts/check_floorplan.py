@@ -50,8 +50,7 @@ def port_group(name):
 
 
 def pin_box(bterm):
-    boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
-    return boxes
+    return [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
 
 
 # Load the database

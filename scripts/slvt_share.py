@@ -1,4 +1,4 @@
-"""SLVT share of standard cells"""
+# SLVT share of standard cells
 
 import argparse
 import re

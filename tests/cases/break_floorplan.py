@@ -1,4 +1,5 @@
 # Bad floorplan for the floorplan check
+
 import sys
 
 import odb

@@ -1,4 +1,4 @@
-"""Broken copies of the abstract"""
+# Broken copies of the abstract
 
 import re
 import sys

@@ -1,4 +1,4 @@
-"""Scan chain break"""
+# Scan chain break
 
 import sys
 

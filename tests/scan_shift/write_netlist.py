@@ -1,4 +1,4 @@
-"""Scan shift netlist and chain trace"""
+# Scan shift netlist and chain trace
 
 import re
 import sys
