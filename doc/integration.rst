@@ -216,8 +216,8 @@ Note the following limits of the models, which ``model_check.txt`` measures:
   delay of the budgets, which the block meets on its own.
 
 Without derates, a tile run of the models reproduces the flat block's worst
-port slack of each group within 6 ps at SS and FF (*Brenta-SMI runs*, record
-handoff).
+port slack of each group within 6 ps at SS and FF (*Hand-off views*, run
+handoff-12).
 
 Power
 -----

@@ -5,7 +5,8 @@ Brenta-SMI connects one compute array and the tile DMA to a 16 KB scratchpad.
 You program up to six streams over APB, start them, and then move words through
 four read ports and two write ports while the DMA moves whole lines through its
 own port. This page gives everything that you can see at the ports and in the
-registers. The block's internal organisation is in the specification.
+registers. The block's internal organisation is in *Brenta-SMI
+specification*.
 
 Conventions
 -----------
@@ -187,14 +188,15 @@ A START write completes at the pclk edge P at which ``psel``, ``penable`` and
 so on, the core takes the start at edge 3 and a read stream's first request
 enters its window at edge 4. A write stream's first request enters its window
 at the edge after its write port takes the first word, which is edge 5 at the
-earliest because ``wr<i>_ready`` is low until the start is taken. This count assumes that no clk_core edge falls within a
-setup time of P, as in simulation. In silicon the first synchronizer stage can
-resolve one edge later, and every later event moves with it. With the banks, the window and the ROB free, and
-``rd<i>_ready`` high, a read stream's first word is loaded into its read port
-register at edge 9, so ``rd<i>_valid`` is first seen high after edge 9. The
-read latency, from the edge that writes a request into the window to the edge
-that loads the read port register, is 5 cycles. The testbench measures it as
-(the edge at which ``rd<i>_valid`` rises) minus 4.
+earliest because ``wr<i>_ready`` is low until the start is taken. This count
+assumes that no clk_core edge falls within a setup time of P, as in
+simulation. In silicon the first synchronizer stage can resolve one edge later,
+and every later event moves with it. With the banks, the window and the ROB
+free, and ``rd<i>_ready`` high, a read stream's first word is loaded into its
+read port register at edge 9, so ``rd<i>_valid`` is first seen high after
+edge 9. The read latency, from the edge that writes a request into the window
+to the edge that loads the read port register, is 5 cycles. The testbench
+measures it as (the edge at which ``rd<i>_valid`` rises) minus 4.
 
 A stream that the core still runs reads BUSY, also after an APB reset, so a
 START of it is refused under rule 2 and never waits for the stream to end.
@@ -264,8 +266,8 @@ any access during the APB reset                    not taken: ``pready`` stays l
 =================================================  ==================================================
 
 Among streams, the scheduler serves the oldest request first, bank by bank.
-Every request is served within a bounded time, which the specification
-derives.
+Every request is served within a bounded time, which *Brenta-SMI
+specification* derives in its section Starvation bound.
 
 Resets
 ------

@@ -546,7 +546,8 @@ Rails run on M1 and M2. Vertical M5 straps join the rails and cross the macros'
 horizontal M4 power pins, which connects the macros without rings. M8
 (horizontal) and M9 (vertical) carry only power, and the block's supply pins
 are on M9. The via stacks from M5 to M8 stand between the reserved M6 and M7
-tracks. Rails and straps stop at the keep-out.
+tracks. The rails and the M5 straps stop at the keep-out, and the M8 and M9
+straps cross it.
 
 The limit is 3% static drop on each rail, which is 21 mV at the typical corner
 (0.7 V). The macros are the largest local load. The kit's SRAM Liberty charges
@@ -733,7 +734,7 @@ outline                           1.3 to 1, 52% starting utilization
 manufacturability rule script     zero violations
 ================================  ============================================
 
-The port budgets are listed in *Brenta-SMI integration notes*, section Port
+The port budgets are listed in *Brenta-SMI integration guide*, section Port
 budgets.
 
 Verification
@@ -759,7 +760,7 @@ It must reach 6.0 on unit stride for every base bank and every skew of one or
 two cycles between the starts. Its predictions at 12, 16 and 24 ROB entries
 decide ``ROB_ENTRIES`` together with the cell count.
 
-The testbench is written from this document and the interface document,
+The testbench is written from this document and *Brenta-SMI interface*,
 independently of the RTL. It checks every word against its own
 shadow of the scratchpad. Its runs cover:
 
@@ -799,5 +800,4 @@ The SRAM view is abstract, and its Liberty has a single typical-only
 characterization that is used at every corner. Every figure that rests on it
 is an estimate. This covers the SRAM setup and clock-to-output times in the
 grant and read paths, the macro power and therefore the IR drop, and any timing
-at the SS or FF corner through a macro pin. The sizes in this document remain
-estimates until the first synthesis replaces them.
+at the SS or FF corner through a macro pin.
