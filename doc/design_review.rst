@@ -1,16 +1,17 @@
 Brenta-SMI design review
 ========================
 
-The plan for Brenta-SMI was reviewed before any design work, against the
-requirements alone. Each finding below was shown on a concrete case worked
-through the plan: normal traffic, resets, errors and mode changes, and the
-budgets recomputed from the kit's files. Every fix is part of *Brenta-SMI
+The architecture of Brenta-SMI was reviewed before any design work, against
+the requirements alone. Each finding below was shown on a concrete case worked
+through the architecture: normal traffic, resets, errors and mode changes, and
+the budgets recomputed from the kit's files. Every fix is part of *Brenta-SMI
 specification* as it stands. Any later change to the architecture is reviewed
-in the same way and added here. Findings R13 to R17 came from a later review
-of the plan, and were checked against the RTL and the flow.
+in the same way and added here. Findings R13 to R17 came from a second review
+of the specification, and were checked against the RTL and the flow. Findings
+R18 and R19 came from the routed runs.
 
 The last column names the run that covered each finding. A finding is closed
-only when that run is recorded under ``runs/`` and passes.
+only when that run is recorded among the run records and passes.
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +135,11 @@ only when that run is recorded under ``runs/`` and passes.
        manufacturability rule script, and slow-corner timing of the grant
        path.
      - Skew: 77.7, 72.1 and 69.3 ps at SS, TT and FF on the first clock-tree
-       database (ROB_ENTRIES 16, before routing, estimated wires). The rule
-       script and the routed grant-path timing are open until routing
-       finishes.
+       database (ROB_ENTRIES 16, before routing, estimated wires). On the
+       routed trial netlist (``final-12``) the skew was 68.0, 51.0 and
+       41.3 ps on extracted parasitics and sign-off met setup at +7.6 ps at
+       SS, but the rule script found 281 trunk-layer violations (*Clock tree
+       and routing runs*). Open for the frozen RTL, which is not routed yet.
    * - R9
      - With channels of 6.5 um, padded flops and muxes fill 39% of the channel
        sites before hold buffers, and about 350 signals cross the north mouth
@@ -149,7 +152,10 @@ only when that run is recorded under ``runs/`` and passes.
        run record.
      - Open. The first global route of the 16-entry placement overflowed in
        44 gcells on M6 and M7 only (demand 28% overall, 14% on M6), around
-       the trunk nets' spacing rule. It is recorded in the run table.
+       the trunk nets' spacing rule (*Clock tree and routing runs*). Global
+       routing of the frozen RTL in run ``r1`` ended in its first round with
+       no overflow, and its congestion map shows no hot spot at the channel
+       mouths (*Routing closure runs*). Its detailed routing has not finished.
    * - R10
      - With the north pins in the order rd0 to rd3 and then wr0 and wr1, the
        west half holds all four ROBs at 45% to 60% density on flops alone,
@@ -176,7 +182,7 @@ only when that run is recorded under ``runs/`` and passes.
        script.
      - Passed: the first synthesis gives 51,191 cells at 12 entries, and the
        floorplan script sizes the die from the measured area to 52% over the
-       core less the keep-out (``runs/sizing.rst``).
+       core less the keep-out (*Sizing of ROB_ENTRIES*).
    * - R12
      - The SRAM Liberty already charges 2.29 mW per macro through its clock
        pin at 850 MHz. Adding the assumed 1.5 mW on top counts each macro at
@@ -233,10 +239,11 @@ only when that run is recorded under ``runs/`` and passes.
    * - R15
      - rd0 is held by ``rd0_ready`` low when the APB side alone is reset. A
        descriptor write is refused because the stream reads BUSY, but the
-       plan accepted the START and held it until the old stream ended, so the
-       core captured the cleared descriptor. The RTL and the testbench already
-       refused that START, while the interface's timing section and the
-       specification still described the held start.
+       reviewed architecture accepted the START and held it until the old
+       stream ended, so the core captured the cleared descriptor. The RTL and
+       the testbench already refused that START, while *Brenta-SMI
+       interface*, section Timing of a start, and the specification still
+       described the held start.
      - low
      - No change to the RTL. The documents give the refusal as the only rule:
        the active level keeps BUSY set while the core runs the stream, so its
@@ -306,7 +313,7 @@ only when that run is recorded under ``runs/`` and passes.
        the channel mouths. The router's markers fell to 24,827 and 4,852 after
        two passes, against 35,024 and 11,070.
    * - R19
-     - The plan gave every trunk net a double-spacing rule. Global routing then
+     - The flow gave every trunk net a double-spacing rule. Global routing then
        ended each round with overflow on M6 and M7 and dropped the rule net by
        net over 67 rounds, and detailed routing marked trunk wires that stood
        at the layer's own spacing from the reserved-track blockages (1,414 and
