@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run that reached a stage. Slacks are at the SS corner with 5%
+These are the runs of Brenta-SMI from its first synthesis through routing and
+the hand-off views, with the function runs that changed the design. The table
+has one row per run that reached a stage. Slacks are at the SS corner with 5%
 OCV and 35 ps setup uncertainty (hold at FF with 8 ps), from the flow's own
 reports unless the row says sign-off. Area is standard-cell area without taps
 and fill. A dash means the stage did not produce the figure.
@@ -10,7 +12,22 @@ and fill. A dash means the stage did not produce the figure.
    :file: table.csv
    :header-rows: 1
 
-Records of the runs that decided something are in this folder, one file each.
+The table has no row yet for run r1 (*Routing closure runs*), for the hand-off
+run handoff-12 (*Hand-off views*) or for the ECO stage on a copy of final-12
+(*Post-route ECO*). Their figures are given in those records only.
+
+Records of the runs that decided something are in this folder, one file each:
+
+* *Sizing of ROB_ENTRIES*
+* *Placement runs*
+* *Clock tree and routing runs*
+* *Clock trunks and reserved tracks*
+* *Routing closure runs*
+* *Post-route ECO*
+* *Hand-off views*
+* *Crossing order runs*
+* *DMA write responses*
+* *Reference model and Murphi runs*
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of the whole sign-off run of ``final-12``.

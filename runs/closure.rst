@@ -110,3 +110,9 @@ rechecks, with 188 metal-spacing markers on M6 and none on M7 (``route-12``:
 band (``r1_markers_pass2.png``), with one dense spot of 562 markers at the
 south-west corner just east of the keep-out (M3 and M4 end-of-line and spacing
 on DMA nets and the rails).
+
+Not recorded yet
+----------------
+
+The passes of r1 after the second, the ECO stage, fill, the GDS, the rule
+script and the whole sign-off run on the frozen RTL are not recorded here yet.

@@ -69,10 +69,11 @@ total negative slack   0          0
 SLVT share             0%         0%
 =====================  =========  =========
 
-The layout picture in ``doc/images/layout.png`` is this run. Read against
-finding R10, the ROB cells are not packed into the west half: they sit in a
-column west of the macro row, across the top centre and on the east side, and
-the APB registers and synchronizers fill the north-west corner.
+The README's first layout picture was this run, and the final database of
+final-12 has since replaced it. Read against finding R10, the ROB cells are
+not packed into the west half: they sit in a column west of the macro row,
+across the top centre and on the east side, and the APB registers and
+synchronizers fill the north-west corner.
 
 Not yet checked at this stage: hold (repaired after the clock tree), the
 global-route congestion of the 12-entry placement, and the grant path with

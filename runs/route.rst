@@ -1,9 +1,10 @@
 Clock tree and routing runs
 ===========================
 
-These runs take the placements of ``place.rst`` through the clock tree and
-into routing. None has reached a routed database yet, so no GDS exists and
-the whole sign-off run has not been made.
+These runs take the placements of *Placement runs* through the clock tree and
+into routing. Only final-12, on the trial netlist, reached a routed database,
+a GDS and a whole sign-off run. The routing of the frozen RTL goes on in
+*Routing closure runs*.
 
 cts-16: first clock tree
 ------------------------
@@ -100,7 +101,8 @@ stage. ``scripts/clock_skew.sh`` measured::
 so the skew target is missed on this tree. The eight macro clock pins arrive
 between 321 and 345 ps at SS. The delay-buffer balancing was tuned on the
 16-entry tree, and its tolerance and buffer count are the first things to
-revisit. This stands in ``signoff/pending`` as ``clock_skew``.
+revisit. The sign-off's pending list has carried the skew as ``clock_skew``
+since this run.
 
 route-12: first routing of the trial netlist
 --------------------------------------------
@@ -145,16 +147,16 @@ commit 732faf8, with the frozen RTL, a placement density of 0.52 and the
 heavier global-route derating above. The clone was moved forward to 9343980
 (filler fix of the finishing stage) before any stage that it changes had run.
 
-===============  ========  =========================================
-stage            time (s)  result
-===============  ========  =========================================
-synthesis             105  51,099 cells, 10,978 flops
-floorplan              21  die 188.838 um x 145.260 um
-global placement      732
-placement              80  setup +36.4 ps, TNS 0
-clock tree            320  setup +4.1 ps, hold +8.8 ps after repair
-global routing       3000  stopped, see below
-===============  ========  =========================================
+================  ========  =========================================
+stage             time (s)  result
+================  ========  =========================================
+synthesis              105  51,099 cells, 10,978 flops
+floorplan               21  die 188.838 um x 145.260 um
+global placement       732
+placement               80  setup +36.4 ps, TNS 0
+clock tree             320  setup +4.1 ps, hold +8.8 ps after repair
+global routing        3000  stopped, see below
+================  ========  =========================================
 
 After the tree, ``scripts/clock_skew.sh`` read 92.2, 75.3 and 70.9 ps at SS,
 TT and FF with estimated wires (41.3 ps with the clock wire on M6 and M7),
@@ -191,11 +193,12 @@ final-12: the first full pass, routed and signed off as it stands
 
 The global-route database of route-12 (trial netlist, density 0.62) was
 routed again with ``DROUTE_END_ITER=2``, which runs three passes, then
-filled, written out and streamed to GDS, on branch ``first-pass`` (commit
-84edc97 of main, which holds the trial RTL, with the later fixes of the
-finishing stage, the route stage and the checks applied; stages run by hand
-with the Makefile's commands on 8 threads). Detailed routing took 1 h 41 min and left
-10,168 markers, the same figures as route-12 at the same point::
+filled, written out and streamed to GDS, on branch ``first-pass``. That branch
+is commit 84edc97 of main, which holds the trial RTL, with the later fixes of
+the finishing stage, the route stage and the checks applied. The stages were
+run by hand with the Makefile's commands on 8 threads. Detailed routing took
+1 h 41 min and left 10,168 markers, the same figures as route-12 at the same
+point::
 
    Viol/Layer       M2     M3     M4     M5     M6     M7
    eolKeepOut     2187    988   1248    348     31     12
@@ -219,9 +222,9 @@ at SS, TT and FF in 18 minutes. Its verdict was SIGNOFF FAIL::
    lvs              310 shorts, no open
 
 Function, coverage, mutants, equivalence, gate-level simulation, crossings,
-placement, macros, grid, corners, parasitics and the constraint checks passed,
-and most of them failed only because ``signoff/pending`` on that branch still
-listed them. The structure check found ``paddr[1:0]`` unread, which the
+placement, macros, grid, corners, parasitics and the constraint checks met
+their limits. Most of them were still reported as failed, because the pending
+list on that branch listed them as open. The structure check found ``paddr[1:0]`` unread, which the
 interface specifies and which is now listed under ``[[allow]]``. The markers
 of drc, lvs and the router crowd where the response crossbar meets the bank
 data below the macro row, the convergence point that the requirements name
@@ -235,7 +238,9 @@ script                                result
 ``scripts/check_floorplan.sh``        pass: 16 chains traced, 670 or 671 flops on
                                       clk_core and 928 on pclk, every flop on a chain
 ``scripts/check_rules.py``            fail: 281 trunk-layer violations on about 90
-                                      trunk nets, no padding or reserved-track violation
+                                      trunk nets (133 by the later count of *Clock
+                                      trunks and reserved tracks*), no padding or
+                                      reserved-track violation
 ``tests/check_rules_fails.sh``        pass: 282, 1 and 2 violations on the broken copy
 ``scripts/slvt_share.py``             pass: 0.33% of 61,848 cells
 ``scripts/clock_skew.sh``             pass: 68.0, 51.0 and 41.3 ps at SS, TT and FF,
