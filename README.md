@@ -25,18 +25,19 @@ the north-west corner.
 the 12-entry trial netlist through the clock tree, global routing with no
 overflow, three detailed-routing passes that still leave 10,168 markers, fill,
 the final database and a GDS, and a whole sign-off run on it in both modes at
-SS, TT and FF (run `final-12`, `runs/route.rst`). That run's verdict is
-SIGNOFF FAIL, and every item that failed stands in `signoff/pending` with its
-figure and cause. The frozen RTL has been placed and given its clock tree, but
-has not been routed. Run records are in `runs/`, starting with
-`runs/README.rst`.
+SS, TT and FF (run `final-12`, *Clock tree and routing runs*). That run's
+verdict is SIGNOFF FAIL, and every item that failed stands in the sign-off's
+pending list with its figure and cause. The frozen RTL has been placed, given
+its clock tree and routed globally with no overflow, and its detailed routing
+is in progress (run `r1`, *Routing closure runs*). It has no routed database
+yet. The run records are in `runs/`, starting with the run table in *Runs*.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | words per cycle, unit stride | 6.0 | 6.000 | bench `test=workload`, frozen RTL (9f49ba6) |
 | words per cycle, random indirect | 3.5 or more | 5.09 | bench `test=workload`, frozen RTL (9f49ba6) |
 | read latency | 6 cycles or fewer | 5 | bench `test=workload`, frozen RTL (9f49ba6) |
-| cells at synthesis | about 50,000 | 51,099 (frozen RTL) | `route-12b`, `runs/route.rst` |
+| cells at synthesis | about 50,000 | 51,099 (frozen RTL) | `route-12b`, *Clock tree and routing runs* |
 | worst setup slack at placement, SS, OCV | -59 ps or better | +23.9 ps, TNS 0 (density 0.62) | `place-12`, clean CI build of 7df7cda |
 | clk_core skew, registers and macro clocks | 80 ps | 68.0 / 51.0 / 41.3 ps at SS / TT / FF, extracted (frozen RTL tree before routing: 92.2 ps at SS, estimated) | `final-12`, `scripts/clock_skew.sh` |
 | SLVT share of cells | 25% or less | 0.33% of 61,848 cells | `final-12`, `scripts/slvt_share.py` |
@@ -44,18 +45,18 @@ has not been routed. Run records are in `runs/`, starting with
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | frozen RTL (9f49ba6) |
 | coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | frozen RTL (9f49ba6) |
 | manufacturability rules | 0 violations | 281 trunk-layer violations, **missed** | `final-12`, `scripts/check_rules.py` |
-| hand-off views | abstract and models checked | abstract matches the database, models within 5.4 ps of flat timing without derates (hold at the outputs not modelled) | `handoff-12`, `runs/handoff.rst` |
-| routed, GDS, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup met (+7.6 ps at SS), hold -17.9 ps, 493 DRC markers, 310 LVS shorts, 9,792 router markers | `final-12`, see `signoff/pending` |
+| hand-off views | abstract and models checked | abstract matches the database, models within 5.4 ps of flat timing without derates (hold at the outputs not modelled) | `handoff-12`, *Hand-off views* |
+| routed, GDS, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup met (+7.6 ps at SS), hold -17.9 ps, 493 DRC markers, 310 LVS shorts, 9,792 router markers | `final-12`, the sign-off's pending list |
 
 ## RTL freeze
 
 RTL freeze is declared at commit 9f49ba6, which merges the fixes of the
-second plan review (R13 to R17 in `doc/design_review.rst`): a response for
-every DMA line write, an ABORTED report for every start cut short by a core
-reset, and a crossing that no longer depends on the order in which its
-synchronized signals arrive. From this commit on, a change under `rtl/` needs
-a reason from a report, a review or a failing test, named in its commit
-message.
+second design review (findings R13 to R17 of *Brenta-SMI design review*). A
+response is returned for every DMA line write, every start cut short by a core
+reset is reported as ABORTED, and the crossing no longer depends on the order
+in which its synchronized signals arrive. From this commit on, a change under
+`rtl/` needs a reason from a report, a review or a failing test, named in its
+commit message.
 
 | figure at freeze | value | run |
 |---|---|---|
@@ -72,9 +73,9 @@ message.
 | `make test` | the CI test: testbench, coverage and mutants, the flow through detailed placement with its checks, the crossing testbench, `signoff --early`, the floorplan and scan check (about 25 minutes on 4 threads) |
 | `make test-crossing` | the crossing testbench alone: every set of synchronized signals one edge late, against resets of either domain (about one minute) |
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages, a database each in `build/flow`; `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
-| `make signoff` | rebuild to GDS, run the whole sign-off and the team's own scripts |
-| `make handoff` | write the hand-off views from `build/flow/6_final.odb` into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, `doc/integration.rst`) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow`; `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
+| `make signoff` | rebuild to GDS through the ECO stage, run the whole sign-off and the team's own scripts, and write the hand-off views |
+| `make handoff` | write the hand-off views from `build/flow/6_final.odb` into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*) |
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, together with OpenROAD, Yosys (with `read_slang`), Verilator,
@@ -85,35 +86,42 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration guide |
 | `rtl/` | SystemVerilog, one module per file; `rtl/model/` holds the SRAM's simulation model |
 | `tb/` | the self-checking testbench |
 | `model/` | Python reference model and Murphi models |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | platform, synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing and finishing stages |
 | `scripts/`, `tests/` | the team's own checks and their bad-input cases |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table and run records |
+| `signoff/` | sign-off configuration, locked limits and the pending list of open items |
+| `runs/` | run table and run records, with their pictures |
 
 ## Open items and known weaknesses
 
-- Detailed routing does not converge in useful time on this floorplan. On the
-  trial netlist the router went from 35,024 markers to 11,070, 10,168 and
+- Detailed routing did not converge in useful time on the floorplan of the
+  trial netlist. The router went from 35,024 markers to 11,070, 10,168 and
   8,781 over its first passes at 30 to 40 minutes each, two thirds of them on
   M2 and M3. Spreading the placement (density 0.52) raised M2 demand in global
   routing instead of lowering it, and heavier derating of M2 and M3 stalled
-  the repair on the global routes (`runs/route.rst`). The routed result of
-  `final-12` is therefore stopped after three passes and is not clean.
+  the repair on the global routes (*Clock tree and routing runs*). The routed
+  result of `final-12` is therefore stopped after three passes and is not
+  clean. The fences of run `r1` follow the read-return path, and its first two
+  passes left 24,827 and 4,852 markers at 11 minutes each on 12 threads
+  (*Routing closure runs*). Its later passes are not recorded yet.
 - The frozen RTL has no routed database yet. `make signoff` from a clean
   clone was started once (run `route-12b`) and stopped after 71 minutes in
   the repair on the global routes, so it gave no GDS and no sign-off verdict.
-- In global routing 69 of 394 trunk nets lost their double spacing
-  (`GRT-0273`) on the frozen RTL's placement at 0.52; their layers stay M6
-  and M7.
+- The trunk layers are not held. On `final-12` the rule script found 281
+  trunk-layer wires on 133 of its 353 trunk nets. 70 of them lie on
+  global-route guides below M6, and 211 lie at pins outside every guide, where
+  the detailed router leaves a pin on a lower layer before it climbs to M6
+  (*Clock trunks and reserved tracks*). Since run `r1` the clock nets carry
+  no spacing rule, but that alone does not keep them on M6 and M7.
 - Hold after the repair on the global routes read -13.8 ps at FF on the trial
   netlist, because legalization moved hold buffers at the SRAM pins. The flow
-  now repeats the hold repair after legalization, which no routed run has
-  used yet.
+  now repeats the hold repair after legalization. In `r1` hold read +10.0 ps
+  at FF after global routing, and no routed run has used the repeated repair
+  yet.
 - Mutants: two scheduler mutants survive the default draw (an address bit of
   one `prior_q` read in `offered` and one in `oldest_stay`). With
   `--seed 2` the check still passes at 27 of 30, with survivors in the
