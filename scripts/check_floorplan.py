@@ -62,15 +62,15 @@ block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 core = block.getCoreArea()
-die_w, die_h = um(die.dx()), um(die.dy())
-print(f"database {path}: die {die_w:.3f} x {die_h:.3f} um")
+die_width, die_height = um(die.dx()), um(die.dy())
+print(f"database {path}: die {die_width:.3f} x {die_height:.3f} um")
 
 # Check the outline
-aspect = die_w / die_h
+aspect = die_width / die_height
 report("outline", abs(aspect - ASPECT) <= 0.01, f"width to height {aspect:.3f}, target {ASPECT}")
 
 # Check the keep-out blockage
-side = KEEPOUT_FRACTION * die_h
+side = KEEPOUT_FRACTION * die_height
 keepout = odb.Rect(die.xMin(), die.yMin(), die.xMin() + int(round(side * dbu)), die.yMin() + int(round(side * dbu)))
 hard = [blockage for blockage in block.getBlockages()
         if not blockage.isSoft() and blockage.getBBox().xMin() <= keepout.xMin() and blockage.getBBox().yMin() <= keepout.yMin()
