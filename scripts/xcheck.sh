@@ -22,7 +22,7 @@ grep -oE "^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]*" "$netlist" | sort -u | \
 
 # Compile and run
 echo "compiling $netlist"
-iverilog -g2012 -o $out/xcheck.vvp -s xcheck_tb tests/xcheck_tb.v rtl/model/fakeram_256x64.sv \
+iverilog -g2012 -I tests -o $out/xcheck.vvp -s xcheck_tb tests/xcheck_tb.v rtl/model/fakeram_256x64.sv \
     $out/cells_L.v $out/cells_SL.v $out/physical.v "$netlist" 2> $out/compile.log || { cat $out/compile.log; echo "XCHECK FAIL: compile"; exit 1; }
 vvp -n $out/xcheck.vvp "$@" | tee $out/xcheck.log
 grep -q "^XCHECK PASS" $out/xcheck.log

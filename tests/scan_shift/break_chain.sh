@@ -4,15 +4,8 @@ set -eu
 cd "$(dirname "$0")/../.."
 
 # Pick the latest database unless one is given
-database="${1:-}"
-if [ -z "$database" ]; then
-    for stage in 6_final 4_cts 3_2_stitch; do
-        if [ -f build/flow/$stage.odb ]; then
-            database=build/flow/$stage.odb
-            break
-        fi
-    done
-fi
+. tests/scan_shift/database.sh
+database=$(latest_database "${1:-}")
 listing="${SCAN_CHAINS:-build/flow/scan_chains.txt}"
 out=build/scanshift/broken
 chain=7

@@ -14,15 +14,8 @@ for tool in openroad iverilog vvp timeout stdbuf; do
 done
 
 # Pick the latest database unless one is given
-database="${1:-}"
-if [ -z "$database" ]; then
-    for stage in 6_final 4_cts 3_2_stitch; do
-        if [ -f build/flow/$stage.odb ]; then
-            database=build/flow/$stage.odb
-            break
-        fi
-    done
-fi
+. tests/scan_shift/database.sh
+database=$(latest_database "${1:-}")
 [ -n "$database" ] && [ -f "$database" ] || fail "no database ${database:-in build/flow}"
 listing="${SCAN_CHAINS:-build/flow/scan_chains.txt}"
 [ -f "$listing" ] || fail "no chain listing $listing"
@@ -61,7 +54,7 @@ sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e '/^primitive/,/^endprimitive/d' "$m
 
 # Compile
 echo "scan shift: compiling"
-iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb tests/scan_shift/scan_shift_tb.v \
+iverilog -g2012 -I tests -o "$out/scan_shift.vvp" -s scan_shift_tb tests/scan_shift/scan_shift_tb.v \
     rtl/model/fakeram_256x64.sv "$models/cells_L.v" "$models/cells_SL.v" "$out/brenta_smi.v" \
     > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "compile"; }
 
