@@ -128,9 +128,9 @@ flow's constraint set read, at SS and FF together:
 The repaired figures time the new and changed nets from their pins alone,
 because they have no extracted wires yet. Of the ten violators left, four are
 DMA response data inputs (``data[4]`` and ``data[186]`` of
-``u_dma/g_response``, up to 342.9 ps against 320 ps), two are on ``g_bank[0].u_bank/_209_/Y`` and the new buffer
-``u_rxbar/wire15400`` that it drives, and four are ``SE`` pins in
-``g_read[0].u_rob`` at FF.
+``u_dma/g_response``, up to 342.9 ps against 320 ps), two are on
+``g_bank[0].u_bank/_209_/Y`` and the new buffer ``u_rxbar/wire15400`` that it
+drives, and four are ``SE`` pins in ``g_read[0].u_rob`` at FF.
 
 Runtime
 -------
