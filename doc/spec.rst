@@ -355,7 +355,8 @@ reads true while the request and completion toggles differ or the synchronized
 active level is set, so a START of a stream that the core still runs is
 refused, also after an APB reset. The core also holds a start for a stream
 that is still active until that stream ends, and only then captures the
-descriptor.
+descriptor. Because such a START is refused, this hold cannot be reached, and
+it is kept only as a second guard.
 
 Synchronizer stages carry no reset, so a synchronized level stays true through
 a reset of the receiving side. Without this, an APB reset would clear the
