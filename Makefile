@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/brenta_smi.toml
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: test test-function test-flow test-early test-scripts test-crossing model lint synth floorplan place cts route eco finish handoff signoff scripts clean
+.PHONY: test test-function test-flow test-early test-scripts test-crossing model synth floorplan place cts route eco finish handoff signoff scripts clean
 
 # CI entry point: the testbench and the flow side by side, then the crossing sweep and the checks on the placement
 test:
@@ -74,6 +74,7 @@ signoff: finish
 
 # Run the team's own checks on the final database, all of them, and fail if any failed
 FINAL_DB := build/flow/6_final.odb
+FINAL_NETLIST := $(FINAL_DB:.odb=.v)
 scripts:
 	@failed=""; \
 	for check in "scripts/check_floorplan.sh $(FINAL_DB)" \
@@ -81,8 +82,8 @@ scripts:
 	    "tests/check_rules_fails.sh $(FINAL_DB)" \
 	    "openroad -python -exit -no_splash scripts/slvt_share.py $(FINAL_DB)" \
 	    "scripts/clock_skew.sh $(FINAL_DB)" \
-	    "scripts/xcheck.sh build/flow/6_final.v" \
-	    "tests/xcheck_fails.sh build/flow/6_final.v" \
+	    "scripts/xcheck.sh $(FINAL_NETLIST)" \
+	    "tests/xcheck_fails.sh $(FINAL_NETLIST)" \
 	    "tests/scan_shift/run.sh $(FINAL_DB)" \
 	    "tests/scan_shift/break_chain.sh $(FINAL_DB)"; do \
 	    echo "scripts: $$check"; $$check || failed="$$failed\n  $$check"; \
@@ -90,4 +91,4 @@ scripts:
 	if [ -n "$$failed" ]; then printf "scripts failed:$$failed\n"; exit 1; fi
 
 clean:
-	rm -rf build/flow build/platform build/signoff
+	rm -rf build/flow build/platform build/signoff build/handoff build/tests build/xcheck build/scanshift build/crossing build/skew

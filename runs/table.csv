@@ -1,15 +1,15 @@
 run,commit,stage,ROB_ENTRIES,cells,WNS (ps),TNS (ps),hold (ps),overflow,DRC,std-cell area (um2),record
-synth-16,48fca48,synthesis,16,"53,855",-,-,-,-,-,"7,501",sizing.rst
-sizing,80ef53b,synthesis,12 / 16 / 24,"51,191 / 54,840 / 61,966",-,-,-,-,-,-,sizing.rst
-place-16,c6db325,detailed placement,16,"60,445",+9.3,0,-,-,-,"8,273",place.rst
-cts-16,c6db325,clock tree,16,"60,625",-,-,-,-,-,-,place.rst
-grt-16,c6db325 + route changes,global route and repair,16,"60,445",-1.6,-1.6,-5.7,0,-,-,route.rst
-ci-fail-1,c6db325,CI placement checks,12,"51,183",-,-,-,-,-,-,place.rst
-place-12,7df7cda,detailed placement (clean CI build),12,"50,290",+23.9,0,-,-,-,"7,862 (scan, synthesis)",place.rst
-place-12b,93430ab,detailed placement (clean CI build),12,-,+23.9,0,-,-,-,-,place.rst
-cts-12,93430ab (working tree),clock tree,12,-,-,-,-,-,-,-,route.rst
-grt-16b,93430ab + route changes,global route and repair,16,-,+2.4,0,-5.9,0,-,-,route.rst
-route-12,bbb918c,detailed route (stopped in pass 4),12,-,+0.1 (global route),0,-13.8,0,"35,024 / 11,070 / 10,168 / 8,781 markers",-,route.rst
-route-12b,732faf8 to 9343980,make signoff from a clean clone (stopped in global-route repair),12 (frozen),"51,099",+4.1 (tree),0,+8.8 (tree),0,-,"7,863 (scan, synthesis)",route.rst
-grt-12c,2ec632c,global route and setup repair (stopped in hold repair),12 (frozen),-,+1.2,-,-26.2 (before repair),0,-,-,route.rst
-final-12,cd02296 (branch first-pass),"detailed route (three passes), fill, GDS, whole sign-off",12,"61,848 placed",+7.6 (sign-off),0,-17.9 (sign-off),0,"9,792 router, 493 DRC, 310 LVS shorts","8,976 (sign-off, with taps)",route.rst
+synth-16,48fca48,synthesis,16,"53,855",-,-,-,-,-,"7,501",Sizing of ROB_ENTRIES
+sizing,80ef53b,synthesis,12 / 16 / 24,"51,191 / 54,840 / 61,966",-,-,-,-,-,-,Sizing of ROB_ENTRIES
+place-16,c6db325,detailed placement,16,"60,445",+9.3,0,-,-,-,"8,273",Placement runs
+cts-16,c6db325,clock tree,16,"60,625",-,-,-,-,-,-,Clock tree and routing runs
+grt-16,c6db325 + route changes,global route and repair,16,"60,445",-1.6,-1.6,-5.7,0,-,-,Clock tree and routing runs
+ci-fail-1,c6db325,CI placement checks,12,"51,183",-,-,-,-,-,-,Placement runs
+place-12,7df7cda,detailed placement (clean CI build),12,"50,290",+23.9,0,-,-,-,"7,862 (scan, synthesis)",Placement runs
+place-12b,93430ab,detailed placement (clean CI build),12,-,+23.9,0,-,-,-,-,Placement runs
+cts-12,93430ab (working tree),clock tree,12,-,-,-,-,-,-,-,Clock tree and routing runs
+grt-16b,93430ab + route changes,global route and repair,16,-,+2.4,0,-5.9,0,-,-,Clock tree and routing runs
+route-12,bbb918c,detailed route (stopped in pass 4),12,-,+0.1 (global route),0,-13.8,0,"35,024 / 11,070 / 10,168 / 8,781 markers",-,Clock tree and routing runs
+route-12b,732faf8 to 9343980,make signoff from a clean clone (stopped in global-route repair),12 (frozen),"51,099",+4.1 (tree),0,+8.8 (tree),0,-,"7,863 (scan, synthesis)",Clock tree and routing runs
+grt-12c,2ec632c,global route and setup repair (stopped in hold repair),12 (frozen),-,+1.2,-,-26.2 (before repair),0,-,-,Clock tree and routing runs
+final-12,84edc97 with later finish and check fixes (branch first-pass),"detailed route (three passes), fill, GDS, whole sign-off",12,"61,848 placed",+7.6 (sign-off),0,-17.9 (sign-off),0,"9,792 router, 493 DRC, 310 LVS shorts","8,976 (sign-off, with taps)",Clock tree and routing runs

@@ -3,7 +3,7 @@
 include = "signoff/brenta_smi.limits.toml"
 design = "design.json"
 
-# Equivalence and gate-level runs on about 54,000 cells and eight macros can take over an hour, so every time-out is tripled.
+# Equivalence and gate-level runs on about 62,000 placed cells and eight macros can take over an hour, so every time-out is tripled.
 patience = 3
 
 [files]
