@@ -48,8 +48,20 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
+# Keep new and resized cells one site from their neighbours
+# A locked cell keeps no padding around its own footprint, so without this a hold buffer can
+# abut a padded flop. That breaks the padding rule and left a flop's SI pin without an access
+# point for the router (DRT-1231) on r1.
+set moving {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+        lappend moving [[$inst getMaster] getName]
+    }
+}
 join_fences
 apply_padding
+set_placement_padding -masters [lsort -unique $moving] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -96,5 +108,37 @@ foreach net $touched {
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/5_5_eco_congestion.rpt
 set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-detailed_route -output_drc $::env(BUILD)/reports/5_5_eco_drc.rpt -droute_end_iter $end_iter -verbose 1
+set near [ord::microns_to_dbu 1.0]
+for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $::env(BUILD)/reports/5_5_eco_drc.rpt -droute_end_iter $end_iter -verbose 1} message]
+    set text [utl::redirectStringEnd]
+    puts -nonewline $text
+    if {!$failed} {
+        break
+    }
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name] || $attempt > 3} {
+        error "eco: detailed routing failed: $message"
+    }
+
+    # Route the nets at a pin without access point again
+    # The router can stop on a pin of an untouched net (DRT-1231). Taking the wires of that net
+    # and of every net on the cells within 1 um of it lets the router find the pin's access again.
+    set box [[$block findInst $inst_name] getBBox]
+    set again 0
+    foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMin] < [$box xMax] + $near && [$box xMin] < [$other xMax] + $near
+                && [$other yMin] < [$box yMax] + $near && [$box yMin] < [$other yMax] + $near} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr again
+                }
+            }
+        }
+    }
+    puts "eco: no access point at $inst_name/$pin_name, $again more nets to route"
+}
 write_db $::env(BUILD)/5_eco.odb
