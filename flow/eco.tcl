@@ -96,6 +96,17 @@ foreach net [$block getNets] {
         }
     }
 }
+# Route the nets at the router's last markers again
+# A marker that the router could not clear in every pass can go with a fresh route of its nets.
+set stream [open $::env(BUILD)/reports/5_2_route_drc.rpt]
+set markers [read $stream]
+close $stream
+foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
+        lappend touched $net
+    }
+}
 puts "eco: [dict size $changed] cells new, resized or moved, [llength $touched] nets to route again"
 
 # Remove the wires of those nets

@@ -101,18 +101,58 @@ pass    final-12         r1
 ======  ===============  ===============
 1       35,024           24,827
 2       11,070           4,852
+3       10,168           3,830
+4       8,781 (stopped)  314
+5       \-               120
+6       \-               13
+7 to 8  \-               11
+9 on    \-               1
 ======  ===============  ===============
 
-A pass took 11 minutes against 29 to 41 on 8 threads. After the first pass the
-markers were mostly end-of-line keep-out on M2 (8,094), M2 shorts (2,419) and
-rechecks, with 188 metal-spacing markers on M6 and none on M7 (``route-12``:
-1,414 and 754). After the second pass they are spread thinly over the north
-band (``r1_markers_pass2.png``), with one dense spot of 562 markers at the
-south-west corner just east of the keep-out (M3 and M4 end-of-line and spacing
-on DMA nets and the rails).
+The first pass took 11 minutes against 29 to 41 on 8 threads, and the whole
+route 2,619 s. After the first pass the markers were mostly end-of-line
+keep-out on M2 (8,094), M2 shorts (2,419) and rechecks, with 188 metal-spacing
+markers on M6 and none on M7 (``route-12``: 1,414 and 754). After the second
+pass they were spread thinly over the north band (``r1_markers_pass2.png``),
+with one dense spot of 562 markers at the south-west corner just east of the
+keep-out (M3 and M4 end-of-line and spacing on DMA nets and the rails). From
+the ninth pass to the last, one marker stayed::
 
-Not recorded yet
-----------------
+   violation type: Metal Spacing
+   srcs: obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  net:g_agu\[0\].u_agu/net3684
+   bbox = (16.2720, 29.0520) - (16.2900, 29.0650) on Layer M3
 
-The passes of r1 after the second, the ECO stage, fill, the GDS, the rule
-script and the whole sign-off run on the frozen RTL are not recorded here yet.
+It is an M3 wire of an address generator just above the top edge of the
+keep-out's routing blockage. The blockage has no shape in the GDS, so this
+marker is the router's own. The routed database has 551,835 um of wire and
+716,933 vias, and no shape on a reserved track (``flow/tracks.py``).
+
+Timing on the extracted routes, before the ECO, one session per mode and
+corner (``reports/5_4_route_modes.txt``)::
+
+   5_4_route_func_SS    setup      6.1 ps  hold     16.3 ps  slew and capacitance violators 71
+   5_4_route_func_FF    setup    239.9 ps  hold     -5.2 ps  slew and capacitance violators 32
+   5_4_route_shift_SS   setup   3111.3 ps  hold    -12.1 ps  slew and capacitance violators 71
+   5_4_route_shift_FF   setup   3441.4 ps  hold    -12.7 ps  slew and capacitance violators 32
+
+The slew violators are inputs on high-fanout nets of the rd0 ROB and of the
+APB registers, up to 338.5 ps against 320 ps. The global-route stage now
+repairs slew and capacitance to 90% of their limits.
+
+ECO on r1
+~~~~~~~~~
+
+The ECO stage (*Post-route ECO*) took hold on the extracted routes from
+-30.5 ps to +10.1 ps in the merged constraints of both modes, and the slew and
+capacitance violators from 73 to 2, with 397 new, resized or moved cells and
+789 nets to route again. Its detailed routing then stopped at 60% of the first
+pass::
+
+   [ERROR DRT-1231] Pin u_sched/prior_q\[0\]\[134\]$_DFFE_PP_/SI does not have access point
+
+The flop, its neighbours within 1.5 um and its SI net were all unchanged by
+the ECO. Padding the new cells for legalization did not change this, and
+taking the wires of every net within 2 um of each new cell (15,590 nets) only
+led the router to the same pin again. The stage now takes the wires of the
+nets around the pin that the router names and routes again, up to three
+times.
