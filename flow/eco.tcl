@@ -31,10 +31,11 @@ foreach net [$block getNets] {
     }
 }
 
-# Repair slew, capacitance and hold on the extracted routes
+# Repair slew, capacitance, setup and hold on the extracted routes
 # Nets that repair makes or changes have no extracted wires, and are timed from their pins until the next extraction.
 global_route -start_incremental
 repair_design
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 repair_hold_all_modes 10
 
 # Legalize only the new and resized cells
