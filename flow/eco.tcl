@@ -97,27 +97,19 @@ foreach net [$block getNets] {
         }
     }
 }
-# Route the nets at the router's last markers again
-# A marker that the router could not clear in every pass can go with a fresh route of its nets.
-set stream [open $::env(BUILD)/reports/5_2_route_drc.rpt]
-set markers [read $stream]
-close $stream
-foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
-        lappend touched $net
-    }
-}
-puts "eco: [dict size $changed] cells new, resized or moved, [llength $touched] nets to route again"
+puts "eco: [dict size $changed] cells new, resized or moved, [llength $touched] nets changed"
 
-# Remove the wires of those nets
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
+# Remove every signal wire
+# Routing only the touched nets left 364 markers on r2 that the router could not clear, where new
+# cells stand under the wires of untouched nets, and it stopped on a pin without access point
+# (DRT-1231) on r1 and r2. The whole block is therefore routed again on the global routes.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 
-# Route the changed nets
+# Route the block
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/5_5_eco_congestion.rpt
 set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 set near [ord::microns_to_dbu 1.0]

@@ -156,3 +156,62 @@ taking the wires of every net within 2 um of each new cell (15,590 nets) only
 led the router to the same pin again. The stage now takes the wires of the
 nets around the pin that the router names and routes again, up to three
 times.
+
+r2: make signoff from a clean clone
+-----------------------------------
+
+Run r2 is the run that signs off. It was cloned from main at 4efdec8 into an
+empty build folder. The stages through the clock tree ran on 4 threads, and
+global routing, detailed routing and everything after it on 12. Before each
+later step the clone was fast-forwarded on main, and each fast-forward changed
+only files of stages that had not run yet, so the content stamps rebuilt
+nothing: to 515b8cd before global routing (slew and capacitance repaired to
+90% of their limits), to 6962f5e before detailed routing, and to a259a96
+before ``make signoff`` (the ECO fixes below). The placement is that of r1.
+
+==============================  ============  ============
+figure                          r1            r2
+==============================  ============  ============
+setup at placement              +15.8 ps      +15.8 ps
+setup and hold after the tree   +0.3, +9.6    +0.3, +9.6
+setup before global repair      -55.7 ps      -63.4 ps
+setup and hold after it         +0.7, +10.0   +0.5, +10.0
+trunk nets with guides off      9             7
+markers after pass 1, 2, 3      24,827,       24,223,
+                                4,852, 3,830  4,893, 4,202
+markers at the end              1             0 (pass 12)
+detailed routing                2,619 s       2,359 s
+wire, vias                      551,835 um,   551,506 um,
+                                716,933       717,204
+==============================  ============  ============
+
+The global router's table of r2::
+
+   M2   510552   216637   42.43%   0 / 0 / 0
+   M3   719737   294879   40.97%   0 / 0 / 0
+   M4   555342   168538   30.35%   0 / 0 / 0
+   M5   592270   119026   20.10%   0 / 0 / 0
+   M6   439775    87909   19.99%   0 / 0 / 0
+   M7   438167    35264    8.05%   0 / 0 / 0
+
+Each mode at each corner after the tree and after global routing, on
+estimated wires, and on the extracted routes before the ECO::
+
+   4_3_cts_func_SS     setup      0.3 ps  hold     19.1 ps  violators 4
+   4_3_cts_func_FF     setup    214.5 ps  hold      9.6 ps  violators 2
+   4_3_cts_shift_SS    setup   3176.8 ps  hold     29.6 ps  violators 4
+   4_3_cts_shift_FF    setup   3539.1 ps  hold     10.2 ps  violators 2
+   5_1_grt_func_SS     setup      3.6 ps  hold     23.4 ps  violators 0
+   5_1_grt_func_FF     setup    214.5 ps  hold      4.3 ps  violators 0
+   5_4_route_func_SS   setup     -5.4 ps  hold     16.6 ps  violators 144
+   5_4_route_func_FF   setup    249.1 ps  hold     -2.6 ps  violators 77
+   5_4_route_shift_SS  setup   3122.1 ps  hold     31.5 ps  violators 144
+   5_4_route_shift_FF  setup   3460.7 ps  hold     10.2 ps  violators 77
+
+The 90% slew target on the global routes did not carry over to the extracted
+routes: r2 has 144 slew violators at SS against r1's 71, on high-fanout nets
+of the ROBs, the APB registers and the crossing (up to 354.3 ps against
+320 ps). Setup missed by 5.4 ps on a path from the core reset synchronizer
+through the rd0 ROB and window into the scheduler. The ECO stage repaired only
+slew, capacitance and hold, so it now repairs setup as well, and the first
+``make signoff`` of r2 was stopped in the ECO and started again at a259a96.
