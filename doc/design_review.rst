@@ -311,7 +311,10 @@ only when that run is recorded among the run records and passes.
        marker count per detailed-routing pass.
      - Global routing had no overflow in its first round and no hot spot at
        the channel mouths. The router's markers fell to 24,827 and 4,852 after
-       two passes, against 35,024 and 11,070.
+       two passes, against 35,024 and 11,070, and detailed routing converged:
+       to one marker in r1 and to none in 12 passes (39 minutes) in r2. After
+       r2's ECO, sign-off found DRC and LVS clean and two router markers at the
+       keep-out's edge, which stand in the pending list.
    * - R19
      - The flow gave every trunk net a double-spacing rule. Global routing then
        ended each round with overflow on M6 and M7 and dropped the rule net by
@@ -322,6 +325,7 @@ only when that run is recorded among the run records and passes.
      - Clock nets carry no spacing rule. The layer range M6 to M7 stays.
      - Run ``r1`` in *Routing closure runs*, and *Clock trunks and reserved
        tracks*.
-     - 188 spacing markers on M6 and none on M7 after the first pass. The
-       trunk-layer rule itself is checked by ``scripts/check_rules.py`` on the
+     - 188 spacing markers on M6 and none on M7 after the first pass of r1,
+       and none on either after the last. The trunk-layer rule itself is not
+       met: ``scripts/check_rules.py`` found 121 trunk-layer wires on r2's
        final database.

@@ -12,9 +12,9 @@ and fill. A dash means the stage did not produce the figure.
    :file: table.csv
    :header-rows: 1
 
-The table has no row yet for run r1 (*Routing closure runs*), for the hand-off
-run handoff-12 (*Hand-off views*) or for the ECO stage on a copy of final-12
-(*Post-route ECO*). Their figures are given in those records only.
+The hand-off run handoff-12 (*Hand-off views*) and the ECO trials on a copy of
+final-12 (*Post-route ECO*) have no row. Their figures are given in those
+records only.
 
 Records of the runs that decided something are in this folder, one file each:
 
@@ -30,4 +30,5 @@ Records of the runs that decided something are in this folder, one file each:
 * *Reference model and Murphi runs*
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-of the whole sign-off run of ``final-12``.
+of the whole sign-off run of r2, the ``make signoff`` of the frozen RTL from a
+clean clone.

@@ -215,3 +215,84 @@ of the ROBs, the APB registers and the crossing (up to 354.3 ps against
 through the rd0 ROB and window into the scheduler. The ECO stage repaired only
 slew, capacitance and hold, so it now repairs setup as well, and the first
 ``make signoff`` of r2 was stopped in the ECO and started again at a259a96.
+
+ECO and sign-off of r2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO at a259a96 repaired 151 slew and capacitance violators down to 7 on
+estimated routes, setup from -5.4 to +0.3 ps and hold from -2.6 to +10.0 ps,
+with 286 new, resized or moved cells. Its router stopped on the same SI pin
+as r1's (DRT-1231), passed it once the 90 nets around it were taken off, and
+then ended with 364 markers that no pass after the fifth cleared. That
+``make signoff`` was stopped, the ECO was changed to route the whole block
+again on its new global routes (a43232b), and ``make signoff`` was started
+again at that commit and fast-forwarded to 2e08e60 (pending list only) before
+sign-off read it.
+
+The whole-block route of the ECO took 2,607 s with the repair and went
+24,463, 4,834, 4,071, 201, 29 and 23 markers over its first passes, and ended
+at 2::
+
+   violation type: Metal Spacing
+   srcs: obstruction: ... net:g_agu\[0\].u_agu/net3684
+   bbox = (16.1280, 29.0520) - (16.1460, 29.0650) on Layer M3
+   bbox = (19.1520, 29.0520) - (19.1700, 29.0650) on Layer M3
+
+This is the net of r1's last marker. It crosses the 2 um gap between the top
+of the keep-out and the bottom of the macro row, where M1 to M5 are blocked
+below and M1 to M4 above. The flow's timing after the ECO, one session a mode
+and corner on the new extraction::
+
+   5_6_eco_func_SS    setup     -2.8 ps  hold     17.9 ps  violators 0
+   5_6_eco_func_FF    setup    243.7 ps  hold      8.8 ps  violators 0
+   5_6_eco_shift_SS   setup   3117.2 ps  hold     31.7 ps  violators 0
+   5_6_eco_shift_FF   setup   3454.7 ps  hold     10.3 ps  violators 0
+
+The whole sign-off (``signoff run signoff/brenta_smi.toml --record``, in
+``make signoff``) gave SIGNOFF FAIL with 26 checks passed and two failed::
+
+   FAIL  slack     setup/func/SS: -0.002818 ns (at least 0), u_core_reset/u_sync/sync_stage2$_DFF_P_/QN
+                   to u_sched/beaten_q[3][4]$_SDFF_PP0_/D; 2 of 22620 endpoints miss, by 0.003669 ns in all
+   FAIL  routing   rules/Metal_Spacing/M3: 2 ... g_agu[0].u_agu/net3684 and obstruction ...
+
+DRC, LVS, hold in both modes at every corner, clocks, electrical, power, IR
+drop, equivalence, gate-level simulation, crossings and the rest passed.
+
+=============================  ==============  ====================
+figure                         final-12        r2
+=============================  ==============  ====================
+setup, SS, func                +7.6 ps         -2.8 ps (2 endpoints)
+setup, TT and FF, func         +136.0, +188.7  +180.4, +245.8 ps
+hold, worst of both modes      -17.9 ps        +8.9 ps (FF)
+clock skew, sign-off           67.1 ps         53.5 ps
+clock slew, sign-off           76.4 ps         43.4 ps
+router markers                 9,792           2
+DRC markers judged             493             0
+LVS                            310 shorts      pass
+power at the workload, TT      33.5 mW         33.2 mW
+static drop on VDD             1.085%          1.178% (8.2 mV)
+wire                           \-              552,102 um
+=============================  ==============  ====================
+
+The team's scripts on r2's final database: the floorplan and scan check
+passed; the rule script found 121 trunk-layer wires (r1: 127), no padding and
+no reserved-track violation, and its self-test failed on the broken database
+as it must; the SLVT share is 0.38% of 62,697 cells; the clk_core skew on the
+extracted routes is 65.9 and 49.3 ps at SS and TT.
+
+What is left
+~~~~~~~~~~~~
+
+* Setup at SS misses by 2.8 ps on two endpoints of the core reset's fan-out.
+  The ECO's repair reads its own new nets from their pins until the next
+  extraction, so it closed the path to +0.3 ps on estimates and the routed
+  result came out 3.1 ps worse. A setup margin in the ECO's repair of about
+  10 ps would cover that spread. No run has tried it.
+* The two markers at the keep-out's top edge. The 2 um gap between the
+  keep-out and the macro row is the only way below the row on M2 to M4, and
+  the router ends an M3 wire there too close to the blockage. Blocking M2 to
+  M4 in that gap, or giving the keep-out's blockage the layer's minimum width
+  as its design-rule width, would keep the nets out of it. No run has tried
+  either.
+* The trunk rule (*Clock trunks and reserved tracks*): 121 wires, most of them
+  detailed-routing detours at pins.

@@ -165,14 +165,49 @@ alone would take about 45 minutes on 4 threads. Note that the memory hardly
 falls with the thread count, so you need a slot of about 14 GB for
 ``make eco``.
 
+On the frozen RTL
+-----------------
+
+On the routed databases of r1 and r2 (*Routing closure runs*) the stage met
+two router faults in turn.
+
+The first ECO of r1 routed only the 789 touched nets. Its router stopped at
+60% of its first pass on a pin of an untouched flop, and r2 stopped on the
+same pin::
+
+   [ERROR DRT-1231] Pin u_sched/prior_q\[0\]\[134\]$_DFFE_PP_/SI does not have access point
+
+Neither the flop, its neighbours within 1.5 um nor its SI net had changed.
+Padding the new cells for legalization did not change it, nor did taking the
+wires of every net within 2 um of each new cell (15,590 nets). Taking the
+wires of the 90 nets on the cells around that pin did: r2's second attempt
+passed it. That attempt, however, ended with 364 markers that no pass after
+the fifth cleared, most of them M2 shorts and end-of-line keep-out around
+new cells that legalization had placed under the wires of untouched nets.
+
+The stage therefore takes every signal wire off and routes the whole block
+again on the new global routes. It also repairs setup now, since r2's
+extracted routes read -5.4 ps at SS before the ECO.
+
+In r2 the whole-block route took 2,607 s with the repair, and ended with two
+markers between one net and the keep-out's routing blockage. On the new
+extraction the flow read, one session a mode and corner::
+
+   5_6_eco_func_SS    setup     -2.8 ps  hold     17.9 ps  violators 0
+   5_6_eco_func_FF    setup    243.7 ps  hold      8.8 ps  violators 0
+   5_6_eco_shift_SS   setup   3117.2 ps  hold     31.7 ps  violators 0
+   5_6_eco_shift_FF   setup   3454.7 ps  hold     10.3 ps  violators 0
+
+Sign-off read the same: setup -2.8 ps at SS on two endpoints, hold +8.9 ps at
+FF in both modes, no slew or capacitance violation. The repair had read
++0.3 ps of setup on its estimated new nets, so the routed result came out
+3.1 ps worse.
+
 What failed or went unchecked
 -----------------------------
 
-* No ECO run has reached ``5_eco.odb``, so the routed and re-extracted
-  figures of both modes, the check of the reserved tracks and a sign-off
-  timing run on the result are still to be made.
-* Whether the router stops with DRT-1231 on untouched nets is not known yet.
-  If it does, destroy those nets' wires too and run it again.
+* The trial runs on ``final-12`` were stopped at 10% of the first pass, so
+  their figures are those of the repair before routing.
 * The incremental global route dropped the spacing rule of two clock leaf
   nets (``GRT-0273`` on ``clknet_4_0__leaf_clk_core_regs`` and
   ``clknet_4_11__leaf_clk_core_regs``), although no clock net and no net with
