@@ -10,10 +10,11 @@ interface*, and the design and layout in *Brenta-SMI specification*. This
 guide covers what you need to place the block in a tile, connect it and time
 it.
 
-Figures marked final-12 come from the routed trial netlist of that run, which
-still has detailed-routing markers. The frozen RTL has not been routed yet, so
-the outline and pin map below hold, but every timing and power figure will be
-measured again on its database.
+This guide describes release 1.0, the frozen RTL as routed by run r2 (the
+``make signoff`` of commit 2e08e60 from a clean clone). That run is not signed
+off: setup misses by 2.8 ps at SS on two endpoints inside the block, and the
+router's checker finds two spacing markers at the keep-out's edge. The figures
+below are r2's unless marked otherwise.
 
 Hand-off views
 --------------
@@ -175,13 +176,13 @@ arrival measured from the clock pin, with no driver on the pin, is:
 ==========  ======  ====================  ==========================================
 clock       corner  mean arrival          reference register, early to late (OCV)
 ==========  ======  ====================  ==========================================
-clk_core    SS      258.4 ps              236.8 to 280.0 ps
-clk_core    FF      157.5 ps              145.6 to 169.4 ps
-pclk        SS      107.1 ps              97.8 to 116.5 ps
-pclk        FF      69.1 ps               63.7 to 74.5 ps
+clk_core    SS      247.6 ps              226.8 to 268.3 ps
+clk_core    FF      152.0 ps              140.3 to 163.8 ps
+pclk        SS      121.7 ps              112.1 to 131.3 ps
+pclk        FF      79.0 ps               73.1 to 85.0 ps
 ==========  ======  ====================  ==========================================
 
-These are the final-12 figures, and ``make handoff`` writes them for the
+These are the figures of r2, and ``make handoff`` writes them for the
 current database into ``clock_arrival_SS.txt`` and ``clock_arrival_FF.txt``.
 Balance the tile's clock tree so that the registers that drive and capture the
 block's ports see the clock that much after the block's clock pin. The
@@ -205,19 +206,19 @@ model for setup and the FF model for hold, each in its own corner.
 Note the following limits of the models, which ``model_check.txt`` measures:
 
 * The models hold no derate. Apply the tile's on-chip variation to the block
-  instance as to any cell. On final-12 the models with a 5% derate read up to
-  32 ps more setup slack at the inputs than the flat block with its own
+  instance as to any cell. On r2 the models with a 5% derate read up to
+  31 ps more setup slack at the inputs than the flat block with its own
   derates, because a flat run derates the path and the clock inside the block
   apart.
 * Each clock-to-output and combinational arc holds only the latest delay.
   A hold check that ends at one of the block's outputs is therefore optimistic
-  with the models (by up to 264 ps at FF on final-12). Judge hold at the
+  with the models (by up to 400 ps at SS on r2). Judge hold at the
   block's outputs with the netlist and SPEF, or keep the 0 ps minimum output
   delay of the budgets, which the block meets on its own.
 
 Without derates, a tile run of the models reproduces the flat block's worst
 port slack of each group within 6 ps at SS and FF (*Hand-off views*, run
-handoff-12).
+r2).
 
 Power
 -----
@@ -228,9 +229,9 @@ and M9 carry only power inside the block. Connect the chip's grid to the M9
 straps along their full length, to avoid adding drop at the block boundary.
 
 The block's own limit is 3% static drop on each rail, 21 mV at the typical
-corner, measured from its M9 pins. On final-12 the sign-off run measured
-33.5 mW at the typical corner (19.5 mW of it in the macros) and 7.6 mV (1.08%)
-of static drop, with the grid fed along every M9 strap. The drop in the
+corner, measured from its M9 pins. On r2 the sign-off run measured 33.2 mW at
+the typical corner (19.4 mW of it in the macros) and 8.2 mV (1.18%) of static
+drop, with the grid fed along every M9 strap. The drop in the
 chip's grid up to those pins adds to it, so the chip's share must be kept
 within whatever remains of the tile's total. The macro power comes from the
 SRAM Liberty, which is typical-only. It is about 0.8 mW per macro above the
@@ -255,8 +256,8 @@ and ``test_mode`` high, which is mode shift and its constraints. With
 ``test_mode`` high, ``rst_core_n`` and ``presetn`` act directly on the logic.
 The scan flops have only an inverting output, so every stage inverts the data
 and a chain of odd length returns the pattern inverted. Take the chain
-lengths from ``brenta_smi_scan_chains.txt``. On final-12 chains 0 to 2 have
-671 stages, chains 3 to 14 have 670 and chain 15 has 928. The macros are
+lengths from ``brenta_smi_scan_chains.txt``. On r2 chains 0 to 4 have 671
+stages, chains 5 to 14 have 670 and chain 15 has 923. The macros are
 disabled while ``scan_en`` is high.
 
 In functional mode, tie ``scan_en`` and ``test_mode`` low.
@@ -271,10 +272,10 @@ project's pending list.
 ==============================================  ===================================================
 item                                            state
 ==============================================  ===================================================
-routing and GDS                                 final-12 only, with detailed-routing markers left
-sign-off run at every corner and mode           final-12: SIGNOFF FAIL (hold, DRC, LVS, router)
-manufacturability rule script, zero violations  final-12: 281 trunk-layer violations
-static IR drop                                  final-12: 7.6 mV (1.08%), fed along every M9 strap
-abstract LEF                                    built, and checked against the final-12 database
-Liberty models at SS and FF                     built, and checked in a tile against flat timing
+routing and GDS                                 r2: routed, DRC and LVS pass, 2 router markers
+sign-off run at every corner and mode           r2: SIGNOFF FAIL (setup -2.8 ps at SS, router)
+manufacturability rule script, zero violations  r2: 121 trunk-layer violations
+static IR drop                                  r2: 8.2 mV (1.18%), fed along every M9 strap
+abstract LEF                                    r2: checked against the database, pass
+Liberty models at SS and FF                     r2: within 6 ps of flat timing in a tile, pass
 ==============================================  ===================================================

@@ -278,7 +278,10 @@ The team's scripts on r2's final database: the floorplan and scan check
 passed; the rule script found 121 trunk-layer wires (r1: 127), no padding and
 no reserved-track violation, and its self-test failed on the broken database
 as it must; the SLVT share is 0.38% of 62,697 cells; the clk_core skew on the
-extracted routes is 65.9 and 49.3 ps at SS and TT.
+extracted routes is 65.9, 49.3 and 39.5 ps at SS, TT and FF; the four-state
+check passed and caught its broken case; scan shift passed on all 16 chains
+(670 to 671 flops on clk_core, 923 on pclk) and failed on the chain opened at
+flop 300, as it must.
 
 What is left
 ~~~~~~~~~~~~

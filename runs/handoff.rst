@@ -1,6 +1,46 @@
 Hand-off views
 ==============
 
+r2: views of the frozen RTL
+---------------------------
+
+``make signoff`` of run r2 (*Routing closure runs*) ended with ``make
+handoff`` on its final database, in about 13 minutes. Every view was written,
+and every check and self-test of the views passed:
+
+* The abstract check found all 1,557 signal pins and both supply pins, the
+  29.052 um keep-out open on M1 to M5, and all 454 reserved M6 tracks and
+  591 reserved M7 tracks open (``lef_check.txt``). Its self-test failed on
+  each of its three broken abstracts.
+* The models in a tile reproduce the flat block's worst port slack of every
+  modelled group within 6 ps without derates (``model_check.txt``), and the
+  self-test, which shortens every compute input by 20 ps, failed at -22.6 ps.
+* The rule script's report in the hand-off set gives 121 trunk-layer
+  violations, no padding violation and no wire on a reserved track.
+
+===========  =====  ======  ======  ======  ======  ======  ======
+group        check  SS      SS      SS      FF      FF      FF
+                    flat    tile    diff    flat    tile    diff
+===========  =====  ======  ======  ======  ======  ======  ======
+compute in   setup  215.5   212.9   -2.6    369.9   370.9   +1.0
+compute in   hold   61.4    64.0    +2.6    30.1    29.0    -1.1
+compute out  setup  122.1   119.6   -2.5    342.7   338.6   -4.1
+DMA in       setup  105.0   102.7   -2.3    279.9   280.9   +0.9
+DMA in       hold   93.9    98.1    +4.2    43.3    42.9    -0.4
+DMA out      setup  71.8    68.5    -3.3    260.3   256.7   -3.6
+APB in       setup  1157.6  1152.2  -5.4    1479.0  1476.1  -2.9
+APB in       hold   64.0    63.4    -0.7    27.6    24.7    -2.9
+APB out      setup  1157.6  1152.2  -5.4    1479.0  1476.1  -2.9
+scan in      hold   52.4    53.4    +1.0    30.7    30.3    -0.3
+===========  =====  ======  ======  ======  ======  ======  ======
+
+The limits found on final-12 hold here too. With the 5% derates on both
+sides the tile reads up to 30.9 ps more setup slack at the inputs at SS, and
+hold at the block's outputs is not modelled (the tile reads it up to 400 ps
+high). The clock arrival at the registers, which the port budgets count
+from, is 247.6 ps at SS and 152.0 ps at FF for clk_core, and 121.7 and
+79.0 ps for pclk (``clock_arrival_SS.txt``, ``clock_arrival_FF.txt``).
+
 handoff-12: views of final-12
 -----------------------------
 

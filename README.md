@@ -9,44 +9,66 @@ through the same banks, and the descriptors are written over APB on their own
 clock. The block is flat (`brenta_smi`), in ASAP7, at 850 MHz (1.176 ns) at
 the SS corner, with eight `fakeram_256x64` macros and about 51,000 cells.
 
+**Release 1.0, not signed off.** The frozen RTL is routed to GDS by
+`make signoff` from a clean clone (run r2), and sign-off gives SIGNOFF FAIL
+on two items: setup misses by 2.8 ps at SS on two endpoints, and the router's
+checker finds two spacing markers between one net and the keep-out's routing
+blockage. DRC, LVS, hold in both modes and every other check pass. The trunk
+rule of the manufacturability script is also missed (121 wires). Each miss
+stands in the pending list of sign-off (`signoff/pending`) with its figure
+and cause.
+
 ![final layout](doc/images/layout.png)
 
-The picture is the final database of run `final-12` (the trial netlist
-after three detailed-routing passes and fill), with its cells coloured by
-unit and the wiring left out: the macro row above the south-west keep-out (red
-hatch) with each bank's logic in its channel, the DMA buffers (brown) below
-it, the scheduler (red) and windows above it, the ROBs (blue) west of the row,
-across the top and on the east side, and the APB registers and crossings in
-the north-west corner.
+The picture is the final database of run r2, with its cells coloured by unit
+and the wiring left out: the macro row above the south-west keep-out (red
+hatch) with each bank's logic in its channel, the response crossbar (orange)
+in a band along the north side of the row, the four ROBs (blue) under their
+read pins, the APB registers (pink) along the west edge, the scheduler (red),
+windows, write buffers and address generators in the north band, and the DMA
+buffers (brown) below the row.
 
 ## Status
 
-**Not signed off.** The RTL is frozen (see below). The first full pass took
-the 12-entry trial netlist through the clock tree, global routing with no
-overflow, three detailed-routing passes that still leave 10,168 markers, fill,
-the final database and a GDS, and a whole sign-off run on it in both modes at
-SS, TT and FF (run `final-12`, *Clock tree and routing runs*). That run's
-verdict is SIGNOFF FAIL, and every item that failed stands in the sign-off's
-pending list with its figure and cause. The frozen RTL has been placed, given
-its clock tree and routed globally with no overflow, and its detailed routing
-is in progress (run `r1`, *Routing closure runs*). It has no routed database
-yet. The run records are in `runs/`, starting with the run table in *Runs*.
+Run r2 is the `make signoff` of commit 2e08e60 from a clean clone (*Routing
+closure runs*). It rebuilt the design from synthesis, placed it in fences that
+follow the read-return path, routed it to zero router markers, ran the ECO
+stage, fill and the GDS, the whole sign-off with `--record`
+(`runs/signoff.csv`), the team's scripts and the hand-off views. Its verdict
+is SIGNOFF FAIL with 26 checks passed and `slack` and `routing` failed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| words per cycle, unit stride | 6.0 | 6.000 | bench `test=workload`, frozen RTL (9f49ba6) |
-| words per cycle, random indirect | 3.5 or more | 5.09 | bench `test=workload`, frozen RTL (9f49ba6) |
-| read latency | 6 cycles or fewer | 5 | bench `test=workload`, frozen RTL (9f49ba6) |
-| cells at synthesis | about 50,000 | 51,099 (frozen RTL) | `route-12b`, *Clock tree and routing runs* |
-| worst setup slack at placement, SS, OCV | -59 ps or better | +23.9 ps, TNS 0 (density 0.62) | `place-12`, clean CI build of 7df7cda |
-| clk_core skew, registers and macro clocks | 80 ps | 68.0 / 51.0 / 41.3 ps at SS / TT / FF, extracted (frozen RTL tree before routing: 92.2 ps at SS, estimated) | `final-12`, `scripts/clock_skew.sh` |
-| SLVT share of cells | 25% or less | 0.33% of 61,848 cells | `final-12`, `scripts/slvt_share.py` |
-| utilization at the floorplan | 52% | 52.0% (die 188.8 um x 145.3 um) | `place-12` |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | frozen RTL (9f49ba6) |
-| coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | frozen RTL (9f49ba6) |
-| manufacturability rules | 0 violations | 281 trunk-layer violations, **missed** | `final-12`, `scripts/check_rules.py` |
-| hand-off views | abstract and models checked | abstract matches the database, models within 5.4 ps of flat timing without derates (hold at the outputs not modelled) | `handoff-12`, *Hand-off views* |
-| routed, GDS, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup met (+7.6 ps at SS), hold -17.9 ps, 493 DRC markers, 310 LVS shorts, 9,792 router markers | `final-12`, the sign-off's pending list |
+| words per cycle, unit stride | 6.0 | 6.000 | r2 sign-off, bench `test=workload` |
+| words per cycle, random indirect | 3.5 or more | 5.09 | r2 sign-off, bench `test=workload` |
+| read latency | 6 cycles or fewer | 5 | r2 sign-off, bench `test=workload` |
+| cells at synthesis | about 50,000 | 51,099 | r2, `1_synth` |
+| setup, func and shift, SS / TT / FF | 0 or better | **-2.8 ps** at SS in func on 2 of 22,620 endpoints, +180.4 / +245.8 ps at TT / FF | r2 sign-off |
+| hold, func and shift, SS / TT / FF | 0 or better | +8.9 ps (FF), +12.1 ps (TT), +17.9 ps (SS) | r2 sign-off |
+| clk_core skew, registers and macro clocks | 80 ps | 53.5 ps (sign-off); 65.9 / 49.3 / 39.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r2 |
+| scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains, four-state check pass | r2, `make scripts` |
+| clock slew | 60 ps | 43.4 ps | r2 sign-off |
+| router markers, DRC, LVS | none | **2** router markers; DRC and LVS pass | r2 sign-off |
+| static IR drop on VDD | 3% | 1.178% (8.2 mV) | r2 sign-off |
+| power at the workload, TT | reported | 33.2 mW | r2 sign-off |
+| die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r2 sign-off |
+| SLVT share of cells | 25% or less | 0.38% of 62,697 cells | r2, `scripts/slvt_share.py` |
+| manufacturability rules | 0 violations | **121** trunk-layer wires, no padding or reserved-track violation | r2, `scripts/check_rules.py` |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | r2 sign-off |
+| coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r2 sign-off |
+| hand-off views | abstract and models checked | abstract matches the database (pins, keep-out, 1,045 reserved tracks open); models within 6 ps of flat timing without derates (hold at the outputs not modelled); both self-tests fail as they must | r2, `make handoff` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (slack, routing) | r2 |
+
+## Release 1.0
+
+Release 1.0 is the frozen RTL as routed by run r2, handed to chip
+integration without sign-off. `make signoff` from a clean checkout rebuilds
+it and writes the hand-off views into `build/handoff` (abstract LEF, port
+timing models at SS and FF, netlists, SPEF, SDC of both modes, the rule script
+and its report), next to the GDS in `build/flow/6_final.gds`. The
+*Brenta-SMI integration guide* tells you what to do with each view. The open
+items are the three misses above, which are also listed below with their
+causes, and the weaknesses listed at the end of this file.
 
 ## RTL freeze
 
@@ -70,11 +92,11 @@ commit message.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: testbench, coverage and mutants, the flow through detailed placement with its checks, the crossing testbench, `signoff --early`, the floorplan and scan check (about 25 minutes on 4 threads) |
+| `make test` | the CI test: testbench, coverage and mutants, the flow through detailed placement with its checks, the crossing testbench, `signoff --early`, the floorplan and scan check (916 s on 4 threads at 2e08e60) |
 | `make test-crossing` | the crossing testbench alone: every set of synchronized signals one edge late, against resets of either domain (about one minute) |
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow`; `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
-| `make signoff` | rebuild to GDS through the ECO stage, run the whole sign-off and the team's own scripts, and write the hand-off views |
+| `make signoff` | rebuild to GDS through the ECO stage, run the whole sign-off and the team's own scripts, and write the hand-off views (about three hours on 12 threads and 25 GB in r2) |
 | `make handoff` | write the hand-off views from `build/flow/6_final.odb` into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*) |
 
 The project needs the installed `signoff` command, which is the project's
@@ -98,30 +120,25 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Open items and known weaknesses
 
-- Detailed routing did not converge in useful time on the floorplan of the
-  trial netlist. The router went from 35,024 markers to 11,070, 10,168 and
-  8,781 over its first passes at 30 to 40 minutes each, two thirds of them on
-  M2 and M3. Spreading the placement (density 0.52) raised M2 demand in global
-  routing instead of lowering it, and heavier derating of M2 and M3 stalled
-  the repair on the global routes (*Clock tree and routing runs*). The routed
-  result of `final-12` is therefore stopped after three passes and is not
-  clean. The fences of run `r1` follow the read-return path, and its first two
-  passes left 24,827 and 4,852 markers at 11 minutes each on 12 threads
-  (*Routing closure runs*). Its later passes are not recorded yet.
-- The frozen RTL has no routed database yet. `make signoff` from a clean
-  clone was started once (run `route-12b`) and stopped after 71 minutes in
-  the repair on the global routes, so it gave no GDS and no sign-off verdict.
-- The trunk layers are not held. On `final-12` the rule script found 281
-  trunk-layer wires on 133 of its 353 trunk nets. 70 of them lie on
-  global-route guides below M6, and 211 lie at pins outside every guide, where
-  the detailed router leaves a pin on a lower layer before it climbs to M6
-  (*Clock trunks and reserved tracks*). Since run `r1` the clock nets carry
-  no spacing rule, but that alone does not keep them on M6 and M7.
-- Hold after the repair on the global routes read -13.8 ps at FF on the trial
-  netlist, because legalization moved hold buffers at the SRAM pins. The flow
-  now repeats the hold repair after legalization. In `r1` hold read +10.0 ps
-  at FF after global routing, and no routed run has used the repeated repair
-  yet.
+- Setup at SS misses by 2.8 ps in func on two endpoints of the core reset's
+  fan-out (`u_core_reset/u_sync/sync_stage2` into `u_sched/beaten_q`). The
+  ECO's repair closed it to +0.3 ps on estimated routes for its new nets, and
+  the routed result came out 3.1 ps worse. A setup margin in the ECO's repair
+  would cover that spread, and no run has tried it yet.
+- The router's checker finds two M3 spacing markers between
+  `g_agu[0].u_agu/net3684` and the keep-out's routing blockage at its top
+  edge. The net crosses the 2 um gap between the keep-out and the macro row.
+  The blockage has no shape in the GDS, and the kit's DRC deck passes.
+  Blocking M2 to M4 in that gap, or a design-rule width on the keep-out's
+  blockage, would keep nets out of it, and no run has tried either.
+- The trunk layers are not held. On r2 the rule script found 121 trunk-layer
+  wires (281 on the trial netlist). Most of them are detours of the detailed
+  router, 1 to 6.5 um long, from a pin on M2 to M5 before it climbs to M6,
+  and a few lie on global-route guides below M6 on 7 nets. The router has no
+  per-net layer range (*Clock trunks and reserved tracks*).
+- The ECO routes the whole block again (about 40 minutes on 12 threads),
+  because routing only the touched nets stopped on a pin without access point
+  and then left markers that no pass cleared (*Post-route ECO*).
 - Mutants: two scheduler mutants survive the default draw (an address bit of
   one `prior_q` read in `offered` and one in `oldest_stay`). With
   `--seed 2` the check still passes at 27 of 30, with survivors in the
