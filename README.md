@@ -33,7 +33,7 @@ buffers (brown) below the row.
 Run r2 is the `make signoff` of commit 2e08e60 from a clean clone (*Routing
 closure runs*). It rebuilt the design from synthesis, placed it in fences that
 follow the read-return path, routed it to zero router markers, ran the ECO
-stage, fill and the GDS, the whole sign-off with `--record`
+stage (whose new routes left two), fill and the GDS, the whole sign-off with `--record`
 (`runs/signoff.csv`), the team's scripts and the hand-off views. Its verdict
 is SIGNOFF FAIL with 26 checks passed and `slack` and `routing` failed.
 
@@ -54,7 +54,7 @@ is SIGNOFF FAIL with 26 checks passed and `slack` and `routing` failed.
 | die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r2 sign-off |
 | SLVT share of cells | 25% or less | 0.38% of 62,697 cells | r2, `scripts/slvt_share.py` |
 | manufacturability rules | 0 violations | **121** trunk-layer wires, no padding or reserved-track violation | r2, `scripts/check_rules.py` |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | r2 sign-off |
+| mutants caught | 26 of 30, 14 of 20 | 93.3% (28 of 30) and 100% of control mutants (20 of 20) | r2 sign-off |
 | coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r2 sign-off |
 | hand-off views | abstract and models checked | abstract matches the database (pins, keep-out, 1,045 reserved tracks open); models within 6 ps of flat timing without derates (hold at the outputs not modelled); both self-tests fail as they must | r2, `make handoff` |
 | whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (slack, routing) | r2 |
