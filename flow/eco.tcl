@@ -52,8 +52,7 @@ foreach inst [$block getInsts] {
 
 # Keep new and resized cells one site from their neighbours
 # A locked cell keeps no padding around its own footprint, so without this a hold buffer can
-# abut a padded flop. That breaks the padding rule and left a flop's SI pin without an access
-# point for the router (DRT-1231) on r1.
+# abut a padded flop and break the padding rule.
 set moving {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
