@@ -16,26 +16,19 @@ foreach corner $corners {
 }
 report_all_modes 5_5_eco_before
 
-# Record masters, places and connections
+# Record masters and places
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-proc connections {net} {
-    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-}
-set connected {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set connected [$net getName] [connections $net]
-    }
-}
 
 # Repair slew, capacitance, setup and hold on the extracted routes
 # Nets that repair makes or changes have no extracted wires, and are timed from their pins until the next extraction.
+# Setup is repaired to 10 ps above zero: in r2 the repair read +0.3 ps on the estimated new nets and
+# the routed block read -2.8 ps at the slow corner, on the core reset's fan-out into the scheduler.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
 repair_hold_all_modes 10
 
 # Legalize only the new and resized cells
@@ -69,34 +62,16 @@ foreach inst $locked {
 global_connect
 report_all_modes 5_5_eco_repaired
 
-# Find the nets whose pins changed or moved
-set changed {}
+# Count the cells that repair added, resized or moved
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $placed $name]
             || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        dict set changed $name 1
+        incr changed
     }
 }
-set touched {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    set pins [connections $net]
-    if {![dict exists $connected $name] || [dict get $connected $name] ne $pins} {
-        lappend touched $net
-        continue
-    }
-    foreach pin $pins {
-        if {[dict exists $changed [lindex $pin 0]]} {
-            lappend touched $net
-            break
-        }
-    }
-}
-puts "eco: [dict size $changed] cells new, resized or moved, [llength $touched] nets changed"
+puts "eco: $changed cells new, resized or moved"
 
 # Remove every signal wire
 # Routing only the touched nets left 364 markers on r2 that the router could not clear, where new
@@ -108,40 +83,34 @@ foreach net [$block getNets] {
     }
 }
 
+# Keep routing off the top edge of the keep-out
+# In r2 the router left two M3 spacing markers against the keep-out's obstruction, where M2-M3 vias
+# on the lowest M2 tracks above the keep-out put their M3 landing 13 nm from its top edge. M2 to M4
+# are blocked from that edge up to the rail of the first row above it, which holds no cell, while the
+# block is routed; the blockages are removed again before the database is written.
+source $::env(BUILD)/objects/die.tcl
+set tech [ord::get_db_tech]
+set side [ord::microns_to_dbu $keepout_side]
+set first_row {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $side && [$box yMin] >= $side && ($first_row eq {} || [$box yMin] < $first_row)} {
+        set first_row [$box yMin]
+    }
+}
+set rail [[$tech findLayer M2] getWidth]
+set band_top [expr {$first_row - $rail / 2 - [[$tech findLayer M2] getSpacing]}]
+set band {}
+foreach layer {M2 M3 M4} {
+    lappend band [odb::dbObstruction_create $block [$tech findLayer $layer] 0 $side $side $band_top]
+}
+puts "eco: M2 to M4 blocked from [ord::dbu_to_microns $side] to [ord::dbu_to_microns $band_top] um over the keep-out"
+
 # Route the block
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/5_5_eco_congestion.rpt
-set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-set near [ord::microns_to_dbu 1.0]
-for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $::env(BUILD)/reports/5_5_eco_drc.rpt -droute_end_iter $end_iter -verbose 1} message]
-    set text [utl::redirectStringEnd]
-    puts -nonewline $text
-    if {!$failed} {
-        break
-    }
-    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name] || $attempt > 3} {
-        error "eco: detailed routing failed: $message"
-    }
-
-    # Route the nets at a pin without access point again
-    # The router can stop on a pin of an untouched net (DRT-1231). Taking the wires of that net
-    # and of every net on the cells within 1 um of it lets the router find the pin's access again.
-    set box [[$block findInst $inst_name] getBBox]
-    set again 0
-    foreach inst [$block getInsts] {
-        set other [$inst getBBox]
-        if {[$other xMin] < [$box xMax] + $near && [$box xMin] < [$other xMax] + $near
-                && [$other yMin] < [$box yMax] + $near && [$box yMin] < [$other yMax] + $near} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr again
-                }
-            }
-        }
-    }
-    puts "eco: no access point at $inst_name/$pin_name, $again more nets to route"
+detailed_route -output_drc $::env(BUILD)/reports/5_5_eco_drc.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+foreach obstruction $band {
+    odb::dbObstruction_destroy $obstruction
 }
 write_db $::env(BUILD)/5_eco.odb

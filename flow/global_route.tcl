@@ -46,6 +46,16 @@ estimate_parasitics -global_routing
 set reports $::env(BUILD)/reports
 report_all_modes 5_1_grt
 
+# Legalize repaired cells in their fences and route the changed nets again
+proc legalize_and_route {report} {
+    join_fences
+    apply_padding
+    detailed_placement
+    global_connect
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/$report
+    estimate_parasitics -global_routing
+}
+
 # Repair timing with the global routes
 # Slew and capacitance are repaired to 90% of their limits, because the extracted routes of r1
 # read up to 6% more slew than the global routes on high-fanout nets of the ROBs and APB registers.
@@ -53,24 +63,14 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
 repair_hold_all_modes 10
-join_fences
-apply_padding
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/5_1_congestion_repaired.rpt
-estimate_parasitics -global_routing
+legalize_and_route 5_1_congestion_repaired.rpt
 
 # Repair hold again after legalization
 # Legalization moved some hold buffers at the SRAM pins by up to 38 um and left -13.8 ps of hold
 # at the fast corner, so a second, smaller round follows on the new routes.
 global_route -start_incremental
 repair_hold_all_modes 10
-join_fences
-apply_padding
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/5_1_congestion_repaired.rpt
-estimate_parasitics -global_routing
+legalize_and_route 5_1_congestion_rehold.rpt
 report_all_modes 5_1_grt_repaired
 
 # List trunk nets with guides below M6
