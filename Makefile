@@ -80,6 +80,7 @@ scripts:
 	for check in "scripts/check_floorplan.sh $(FINAL_DB)" \
 	    "openroad -python -exit -no_splash scripts/check_rules.py $(FINAL_DB) build/flow/reports/rules.txt" \
 	    "tests/check_rules_fails.sh $(FINAL_DB)" \
+	    "env STAGE_DB=$(FINAL_DB) openroad -no_init -no_splash -exit tests/footprint_fails.tcl" \
 	    "openroad -python -exit -no_splash scripts/slvt_share.py $(FINAL_DB)" \
 	    "scripts/clock_skew.sh $(FINAL_DB)" \
 	    "scripts/xcheck.sh $(FINAL_NETLIST)" \

@@ -182,12 +182,20 @@ $(BUILD)/5_eco.spef: $(BUILD)/5_eco.odb
 	$(call modes,5_6_eco,$<,SPEF=$@)
 	$(call run,5_7_tracks,$(ODB_PYTHON) $(FLOW)/tracks.py $(PLATFORM_OUT)/platform.tcl $<)
 
-eco: $(BUILD)/5_eco.spef
+# Swap threshold voltage on the last failing paths of the routed block
+$(STAMPS)/vt: FORCE
+	$(call stamp,$(FLOW)/vt_swap.tcl $(FLOW)/footprint.tcl $(FLOW)/modes.tcl,$(CTS_CORNERS))
+
+$(BUILD)/5_vt.odb: $(BUILD)/5_eco.spef $(STAMPS)/vt
+	$(call run,5_8_vt,CORNERS="$(CTS_CORNERS)" SPEF=$< $(OPENROAD) $(FLOW)/vt_swap.tcl)
+	$(call modes,5_8_vt,$@,SPEF=$<)
+
+eco: $(BUILD)/5_vt.odb
 
 $(STAMPS)/finish: FORCE
 	$(call stamp,$(FLOW)/finish.tcl $(FLOW)/gds.py,)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_eco.spef $(STAMPS)/finish
+$(BUILD)/6_final.odb: $(BUILD)/5_vt.odb $(STAMPS)/finish
 	$(call run,6_finish,CORNERS="$(CTS_CORNERS)" $(OPENROAD) $(FLOW)/finish.tcl)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb

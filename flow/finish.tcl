@@ -1,7 +1,7 @@
 # Brenta-SMI finishing
 
 source $::env(ROOT)/flow/setup.tcl
-read_db $::env(BUILD)/5_eco.odb
+read_db $::env(BUILD)/5_vt.odb
 set ::clock_tree_built 1
 read_constraints
 
