@@ -184,10 +184,11 @@ $(BUILD)/5_eco.spef: $(BUILD)/5_eco.odb
 
 # Swap threshold voltage on the last failing paths of the routed block
 $(STAMPS)/vt: FORCE
-	$(call stamp,$(FLOW)/vt_swap.tcl $(FLOW)/footprint.tcl $(FLOW)/modes.tcl,$(CTS_CORNERS))
+	$(call stamp,$(FLOW)/vt_swap.tcl $(FLOW)/footprint.tcl $(FLOW)/apply_swaps.py $(FLOW)/modes.tcl,$(CTS_CORNERS))
 
 $(BUILD)/5_vt.odb: $(BUILD)/5_eco.spef $(STAMPS)/vt
 	$(call run,5_8_vt,CORNERS="$(CTS_CORNERS)" SPEF=$< $(OPENROAD) $(FLOW)/vt_swap.tcl)
+	$(call run,5_8_vt_apply,$(ODB_PYTHON) $(FLOW)/apply_swaps.py)
 	$(call modes,5_8_vt,$@,SPEF=$<)
 
 eco: $(BUILD)/5_vt.odb

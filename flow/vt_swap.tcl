@@ -6,6 +6,11 @@
 # the extraction of the final routes, by swapping cells on the failing paths for their SLVT twins
 # only. The kit's L and SL views of a cell have the same size and pins and differ only in their
 # threshold implant, so the routes stay as they are and the extraction stays valid.
+#
+# The resizer's swaps, made in this session, also removed the wires of every net on the swapped
+# cells (24 nets, which sign-off found open in run r3b). This session therefore only chooses the
+# swaps and writes them to a list; flow/apply_swaps.py then makes them in a database that no tool
+# watches, and checks that every wire is still there.
 
 source $::env(ROOT)/flow/setup.tcl
 source $::env(ROOT)/flow/modes.tcl
@@ -26,12 +31,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getMaster]
 }
 
-# Swap threshold voltage on the failing paths, to the ECO's setup margin
+# Choose threshold-voltage swaps on the failing paths, to the ECO's setup margin
 # A swap tells the global router that the cell's nets changed; without its incremental mode open,
 # that call crashes the session.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 10
-global_route -end_incremental
 report_all_modes 5_8_vt_after
 
 # Allow only footprint-equal swaps
@@ -41,12 +45,14 @@ if {[llength $faults]} {
     error "vt: [join $faults {; }]"
 }
 set swapped 0
+set stream [open $::env(BUILD)/objects/5_8_vt_swaps.txt w]
 foreach inst [$block getInsts] {
     set old [dict get $before [$inst getName]]
     if {$old ne [$inst getMaster]} {
         puts "vt: [$inst getName] [$old getName] to [[$inst getMaster] getName]"
+        puts $stream "[$inst getName] [$old getName] [[$inst getMaster] getName]"
         incr swapped
     }
 }
-puts "vt: $swapped cells swapped"
-write_db $::env(BUILD)/5_vt.odb
+close $stream
+puts "vt: $swapped cells to swap"

@@ -299,3 +299,76 @@ What is left
   either.
 * The trunk rule (*Clock trunks and reserved tracks*): 121 wires, most of them
   detailed-routing detours at pins.
+
+r3: make signoff with the ECO's two fixes
+------------------------------------------
+
+Run r3 is the ``make signoff`` of commit b083685 from a clean clone, on 12
+threads from the start. The commit changes only the ECO of r2: its setup
+repair aims at 10 ps above zero (``-setup_margin 10``), and while it routes
+the block it blocks M2 to M4 from the top edge of the keep-out up to the rail
+of the first row above it (29.052 to 29.133 um, where no cell stands), so that
+no M2-M3 via lands its M3 metal within the spacing of the keep-out's blockage.
+The blockages are removed before the database is written. The dead retry loop
+of the ECO and its touched-net bookkeeping went in the same commit, and the
+global-route stage's two legalization rounds became one procedure, with the
+second writing its own congestion report.
+
+Every stage through extraction repeated r2 exactly: the same slacks after the
+tree and global routing, the same marker counts in every pass of detailed
+routing (24,223 down to 0 in 12 passes), and a ``5_route.odb`` equal to r2's
+byte for byte. The ECO then repaired the same 290 cells, read +10.2 ps of setup
+and +10.0 ps of hold on its estimates, and routed the block again in nine
+passes (24,081, 4,848, 3,942, 208, 40, 6, 2, 2, 0), 2,416 s with the repair.
+The band at the keep-out left no marker there. On the new extraction::
+
+   5_6_eco_func_SS    setup     -4.7 ps  hold     18.0 ps  violators 0
+   5_6_eco_func_FF    setup    250.8 ps  hold      7.9 ps  violators 0
+   5_6_eco_shift_SS   setup   3109.5 ps  hold     31.3 ps  violators 0
+   5_6_eco_shift_FF   setup   3437.6 ps  hold     10.3 ps  violators 0
+
+The margin did not carry over. The new whole-block route moved the worst path
+by 14.9 ps (+10.2 on estimates, -4.7 routed), more than r2's 3.1 ps, and onto
+another path: from the core reset synchronizer through ``u_cdc`` and a
+56-load buffer (``u_cdc/place3159``, 262 ps of slew at its far loads) into
+``g_agu[0].u_agu/last_index``, with its launch clock 39 ps later than its
+capture clock. Since every wire is routed again after the repair, no margin
+in the repair can be shown to be enough.
+
+The whole sign-off (``signoff run signoff/brenta_smi.toml --record``) gave
+SIGNOFF FAIL with 26 checks passed. ``routing`` passed every item, with 0
+router markers, and failed only because the pending row of r2's two markers
+had nothing left under it. ``slack`` read -4.731 ps at SS in func on one of
+22,620 endpoints, the path above, and hold +7.9 ps at FF::
+
+   OPEN  slack    fail setup/func/SS: -0.004731 ns (at least 0), u_core_reset/u_sync/sync_stage2$_DFF_P_/QN
+                  to g_agu[0].u_agu/last_index[2][15]$_SDFF_PP0_/D; 1 of 22620 endpoints miss
+   FAIL  routing  fail pending/*: nothing fails under the pending row brenta_smi:routing: remove the row
+
+DRC (0 judged markers), LVS, clocks (skew 55.5 ps, clock slew 41.4 ps),
+electrical, power (33.2 mW), IR drop (1.181%), equivalence, gate-level
+simulation and the rest passed. The rule script found 108 trunk-layer wires
+and no padding or reserved-track violation. r3's ``make signoff`` was stopped
+in the team's scripts once sign-off had read it, because its one miss is
+repaired after the routes (below) and r3b runs the scripts and hand-off again.
+
+Threshold-voltage swap after the route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last setup misses are repaired on the extraction of the final routes, by
+a stage that changes no wire (``5_8_vt``, ``flow/vt_swap.tcl``): it times
+both modes at SS and FF, as the ECO does, and runs the resizer's setup repair
+with threshold-voltage swaps alone (``repair_timing -setup -sequence vt_swap
+-setup_margin 10``). The kit's L and SL views of a cell have the same size and
+the same pin shapes, and differ only in their implant layer, so the routes
+and their extraction stay valid. A footprint check (``flow/footprint.tcl``)
+stops the stage if any cell changed size or pin shapes, or came or went; its
+self-test (``tests/footprint_fails.tcl``, in ``make scripts``) passes a swap
+from OR3x1 L to SL and catches a swap to OR3x2.
+
+On r3's routed block it swapped five cells, four of them on the failing path
+(``g_agu[0].u_agu/_1532_`` OR3x1, ``u_cdc/_2645_`` AND5x2, ``u_cdc/_5018_``
+and ``_5031_`` AO32x1, ``u_sched/_09322_`` AND3x1, all L to SL), and took
+setup from -4.7 to +10.2 ps with hold unchanged at +7.9 ps. The resizer
+crashed on the first swap until the global router's incremental mode was
+opened around it, since each swap calls back into the global router.

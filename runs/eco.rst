@@ -203,6 +203,13 @@ FF in both modes, no slew or capacitance violation. The repair had read
 +0.3 ps of setup on its estimated new nets, so the routed result came out
 3.1 ps worse.
 
+In r3 the repair aimed at 10 ps above zero and read +10.2 ps on its
+estimates, and the routed result came out at -4.7 ps, 14.9 ps worse and on
+another path (*Routing closure runs*). A margin in the repair cannot be shown
+to cover a route of every wire that follows it. The last misses are therefore
+repaired after the route, by threshold-voltage swaps that change no wire
+(``5_8_vt``, ``flow/vt_swap.tcl``): five swaps took r3's block to +10.2 ps.
+
 What failed or went unchecked
 -----------------------------
 

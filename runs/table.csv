@@ -15,3 +15,4 @@ grt-12c,2ec632c,global route and setup repair (stopped in hold repair),12 (froze
 final-12,84edc97 with later finish and check fixes (branch first-pass),"detailed route (three passes), fill, GDS, whole sign-off",12,"61,848 placed",+7.6 (sign-off),0,-17.9 (sign-off),0,"9,792 router, 493 DRC, 310 LVS shorts","8,976 (sign-off, with taps)",Clock tree and routing runs
 r1,"893d210 (ECO at 0f96d98, stopped)",detailed route; ECO stopped on DRT-1231,12 (frozen),-,"+6.1 (extracted, before ECO)",0,"-5.2 (extracted, before ECO)",0,1 router marker,-,Routing closure runs
 r2,4efdec8 to 2e08e60 (make signoff from a clean clone),"detailed route, ECO, fill, GDS, whole sign-off, scripts, hand-off views",12 (frozen),"62,697 placed",-2.8 (sign-off),-3.7 (sign-off),+8.9 (sign-off),0,"2 router, 0 DRC, LVS pass","9,036 (sign-off)",Routing closure runs
+r3,b083685 (make signoff from a clean clone),"detailed route, ECO, fill, GDS, whole sign-off (stopped in the scripts)",12 (frozen),"62,697 placed",-4.7 (sign-off),-4.7 (sign-off),+7.9 (sign-off),0,"0 router, 0 DRC, LVS pass","9,036 (sign-off)",Routing closure runs

@@ -115,3 +115,47 @@ Not done
   the pins remain.
 * The first-pass markers of route-12 were not placed, because no report of
   that pass exists.
+
+Second attempt: the router's own detours
+----------------------------------------
+
+The first attempt (global routing with the ``-clock M6-M7`` range and no
+spacing rule, r1 to r3) left 127, 121 and 108 trunk-layer wires. Each run
+lists 7 trunk nets with global-route guides below M6, which carry the longest
+wires (up to 22.3 um in r3); the rest are detours at pins.
+
+To tell crowding from the router's own choice, the trunk nets were routed
+alone (``runs/probes/trunks_alone.tcl``): on r2's routed database, which r3
+repeats exactly, every signal wire was removed and the global routes of every
+other net were taken off, and the detailed router ran two passes on 3 threads
+(20 minutes, 81 and then 6 markers). The 340 trunk nets met no other net.
+They still took 163, 204, 170 and 267 um of M2 to M5 against 4,355 and
+4,805 um of M6 and M7, and the rule script counted 108 trunk-layer wires
+(19 on M2, 40 on M3, 13 on M4 and 36 on M5), as many as in r3 with every net
+routed. Many are the same wires as in r2. For example ``g_bank[6].u_bank/read_gclk``
+joins its clock gate's GCLK pin to the A pin of its first buffer 1.5 um away.
+Its global route has an M6 guide between the two pins' routing cells and the
+pin stacks within those cells only, and the detailed router still joins the
+pins with a 1.57 um M2 wire outside every guide, in both runs.
+
+The detours are therefore the detailed router's choice, since a short wire
+costs less than ten vias, and they are not caused by other nets. This OpenROAD
+has no per-net layer limit for the detailed router. Setting the signal range
+to M6 and M7 for a trunk-only route stops it at the pins (``DRT-0255``, no
+path), because it then cannot reach the M1 pins at all.
+
+The next step blocks M2 to M5 for the trunk nets alone
+(``runs/probes/trunk_windows.py``): the trunk nets are routed first, alone,
+with M2 to M5 blocked everywhere except a window at each of their pins (the
+pin widened by 0.35 um on each side, at most 0.9 um on each axis, 1,860
+windows and 3,031 blockages a layer). Their wires are then copied as special
+wires and the nets are made special, so that the router leaves them in place
+while it routes every other net, and afterwards the copies are removed and
+the nets made regular again. Copying and restoring was checked on the probe's
+database: 340 nets held and released, the rule script's list unchanged, and
+the special wires of ``pclk`` equal to its wires shape for shape. The windowed
+first route is slow, since the router still visits the whole die in every
+pass: on 4 threads that shared the machine with a sign-off run it took 10 to
+15 minutes a pass, and it went from 310 markers after the first pass to about
+50 during the second. No whole result of this probe exists yet, so it did not
+join the flow.
