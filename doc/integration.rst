@@ -10,11 +10,13 @@ interface*, and the design and layout in *Brenta-SMI specification*. This
 guide covers what you need to place the block in a tile, connect it and time
 it.
 
-This guide describes release 1.0, the frozen RTL as routed by run r2 (the
-``make signoff`` of commit 2e08e60 from a clean clone). That run is not signed
-off: setup misses by 2.8 ps at SS on two endpoints inside the block, and the
-router's checker finds two spacing markers at the keep-out's edge. The figures
-below are r2's unless marked otherwise.
+This guide describes release 1.1, the frozen RTL as routed and signed off by
+run r3c (the ``make signoff`` of commit b083685 from a clean clone, with its
+last stages run again at f5303ed; see the README). Sign-off passes in both
+modes at SS, TT and FF. The team's own rule that clock trunks route on M6 and
+M7 only is not met: 108 trunk wires run on M2 to M5, most of them within a few
+micrometres of a clock buffer's pin. The figures below are r3c's unless marked
+otherwise.
 
 Hand-off views
 --------------
@@ -176,13 +178,13 @@ arrival measured from the clock pin, with no driver on the pin, is:
 ==========  ======  ====================  ==========================================
 clock       corner  mean arrival          reference register, early to late (OCV)
 ==========  ======  ====================  ==========================================
-clk_core    SS      247.6 ps              226.8 to 268.3 ps
-clk_core    FF      152.0 ps              140.3 to 163.8 ps
-pclk        SS      121.7 ps              112.1 to 131.3 ps
-pclk        FF      79.0 ps               73.1 to 85.0 ps
+clk_core    SS      246.8 ps              226.0 to 267.7 ps
+clk_core    FF      151.4 ps              140.8 to 162.0 ps
+pclk        SS      121.9 ps              112.1 to 131.6 ps
+pclk        FF      79.2 ps               73.3 to 85.1 ps
 ==========  ======  ====================  ==========================================
 
-These are the figures of r2, and ``make handoff`` writes them for the
+These are the figures of r3c, and ``make handoff`` writes them for the
 current database into ``clock_arrival_SS.txt`` and ``clock_arrival_FF.txt``.
 Balance the tile's clock tree so that the registers that drive and capture the
 block's ports see the clock that much after the block's clock pin. The
@@ -206,19 +208,19 @@ model for setup and the FF model for hold, each in its own corner.
 Note the following limits of the models, which ``model_check.txt`` measures:
 
 * The models hold no derate. Apply the tile's on-chip variation to the block
-  instance as to any cell. On r2 the models with a 5% derate read up to
+  instance as to any cell. On r2 and r3c the models with a 5% derate read up to
   31 ps more setup slack at the inputs than the flat block with its own
   derates, because a flat run derates the path and the clock inside the block
   apart.
 * Each clock-to-output and combinational arc holds only the latest delay.
   A hold check that ends at one of the block's outputs is therefore optimistic
-  with the models (by up to 400 ps at SS on r2). Judge hold at the
+  with the models (by up to 403 ps at SS on r3c). Judge hold at the
   block's outputs with the netlist and SPEF, or keep the 0 ps minimum output
   delay of the budgets, which the block meets on its own.
 
 Without derates, a tile run of the models reproduces the flat block's worst
-port slack of each group within 6 ps at SS and FF (*Hand-off views*, run
-r2).
+port slack of each group within 6 ps at SS and FF (*Hand-off views*, runs
+r2 and r3c).
 
 Power
 -----
@@ -229,8 +231,8 @@ and M9 carry only power inside the block. Connect the chip's grid to the M9
 straps along their full length, to avoid adding drop at the block boundary.
 
 The block's own limit is 3% static drop on each rail, 21 mV at the typical
-corner, measured from its M9 pins. On r2 the sign-off run measured 33.2 mW at
-the typical corner (19.4 mW of it in the macros) and 8.2 mV (1.18%) of static
+corner, measured from its M9 pins. On r3c the sign-off run measured 33.2 mW at
+the typical corner (19.4 mW of it in the macros) and 8.3 mV (1.18%) of static
 drop, with the grid fed along every M9 strap. The drop in the
 chip's grid up to those pins adds to it, so the chip's share must be kept
 within whatever remains of the tile's total. The macro power comes from the
@@ -256,7 +258,7 @@ and ``test_mode`` high, which is mode shift and its constraints. With
 ``test_mode`` high, ``rst_core_n`` and ``presetn`` act directly on the logic.
 The scan flops have only an inverting output, so every stage inverts the data
 and a chain of odd length returns the pattern inverted. Take the chain
-lengths from ``brenta_smi_scan_chains.txt``. On r2 chains 0 to 4 have 671
+lengths from ``brenta_smi_scan_chains.txt``. On r3c chains 0 to 4 have 671
 stages, chains 5 to 14 have 670 and chain 15 has 923. The macros are
 disabled while ``scan_en`` is high.
 
@@ -272,10 +274,10 @@ project's pending list.
 ==============================================  ===================================================
 item                                            state
 ==============================================  ===================================================
-routing and GDS                                 r2: routed, DRC and LVS pass, 2 router markers
-sign-off run at every corner and mode           r2: SIGNOFF FAIL (setup -2.8 ps at SS, router)
-manufacturability rule script, zero violations  r2: 121 trunk-layer violations
-static IR drop                                  r2: 8.2 mV (1.18%), fed along every M9 strap
-abstract LEF                                    r2: checked against the database, pass
-Liberty models at SS and FF                     r2: within 6 ps of flat timing in a tile, pass
+routing and GDS                                 r3c: routed, 0 router markers, DRC and LVS pass
+sign-off run at every corner and mode           r3c: SIGNOFF PASS, and with --release too
+manufacturability rule script, zero violations  r3c: 108 trunk-layer violations (open)
+static IR drop                                  r3c: 8.3 mV (1.18%), fed along every M9 strap
+abstract LEF                                    r3c: checked against the database, pass
+Liberty models at SS and FF                     r3c: within 6 ps of flat timing in a tile, pass
 ==============================================  ===================================================

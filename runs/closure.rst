@@ -372,3 +372,93 @@ and ``_5031_`` AO32x1, ``u_sched/_09322_`` AND3x1, all L to SL), and took
 setup from -4.7 to +10.2 ps with hold unchanged at +7.9 ps. The resizer
 crashed on the first swap until the global router's incremental mode was
 opened around it, since each swap calls back into the global router.
+
+r3b: the swap stage, and 24 open nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r3's clone was fast-forwarded to 6b26e39 (the swap stage and the pending
+list without the routing and slack rows) and ``make signoff`` was run again.
+The content stamps rebuilt only the new stage and what follows it. The stage
+swapped the five cells and read +10.2 ps, and sign-off then passed slack but
+failed parasitics, LVS and routing on 24 open nets, the nets on the five
+swapped cells::
+
+   FAIL  lvs      fail opens: 24 of 63335 nets open: u_cdc/net3186 (u_cdc/place3184/A on M1 ...
+   FAIL  routing  fail opens: 24 of 63333 signal nets open: ...
+
+In the session of the stage, the number of nets with wires fell from 62,674
+to 62,650 during ``repair_timing``: the resizer's swaps took the wires of the
+swapped cells' nets away. r3b was stopped after sign-off. The stage now only
+chooses the swaps and writes them to a list (``objects/5_8_vt_swaps.txt``),
+and a step with odb alone (``flow/apply_swaps.py``) makes them and fails
+unless every routed net keeps every wire shape. That check was seen to fail
+on a copy of the step that removed one wire (``desc_count[41]``) and on a
+list that named the wrong old master. On r3's block it swapped the same five
+cells with all 62,674 routed nets unchanged, and a fresh session on the new
+database with r3's extraction read +10.2 ps at SS in func.
+
+r3c: SIGNOFF PASS
+~~~~~~~~~~~~~~~~~
+
+r3's clone was fast-forwarded again, to f5303ed, and ``make signoff`` was run
+once more; again only the swap stage and what follows it were rebuilt. Every
+stage before it is r3's, from the clean clone of b083685. The stage's timing,
+one session a mode and corner::
+
+   5_8_vt_func_SS     setup     10.2 ps  hold     18.0 ps  violators 0
+   5_8_vt_func_FF     setup    250.8 ps  hold      7.9 ps  violators 0
+   5_8_vt_shift_SS    setup   3109.5 ps  hold     31.3 ps  violators 0
+   5_8_vt_shift_FF    setup   3437.6 ps  hold     10.3 ps  violators 0
+
+The whole sign-off (``signoff run signoff/brenta_smi.toml --record``) gave::
+
+   SIGNOFF PASS brenta_smi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  ==============  ==============
+figure                         r2              r3c
+=============================  ==============  ==============
+setup, SS, func                -2.8 ps         +10.2 ps
+setup, TT and FF, func         +180.4, +245.8  +181.0, +250.7
+hold, worst of both modes      +8.9 ps (FF)    +7.9 ps (FF)
+clock skew, sign-off           53.5 ps         55.5 ps
+clock slew, sign-off           43.4 ps         41.4 ps
+router markers                 2               0
+DRC markers judged             0               0
+LVS                            pass            pass
+power at the workload, TT      33.2 mW         33.2 mW
+static drop on VDD             1.178%          1.181% (8.3 mV)
+wire                           552,102 um      551,995 um
+=============================  ==============  ==============
+
+The team's scripts on r3c's final database: the floorplan and scan check
+passed; the rule script found 108 trunk-layer wires (r2: 121), no padding and
+no reserved-track violation, and its self-test failed on the broken database
+as it must; the footprint self-test passed an L-to-SL swap and caught a swap
+to another drive strength; the SLVT share is 0.40% of 62,697 cells (248
+cells); the clk_core skew on the extracted routes is 65.9, 49.3 and 39.5 ps
+at SS, TT and FF; the four-state check passed and caught its broken case;
+scan shift passed on all 16 chains (671 and 670 flops on clk_core, 923 on
+pclk) and failed on the chain opened for the break test (chain 7), as it
+must. ``make signoff`` therefore ended with an error, from the rule script
+alone. The hand-off views were written and their checks passed
+(*Hand-off views*).
+
+On the same database, ``signoff run signoff/brenta_smi.toml --release --out
+build/signoff/release`` gave::
+
+   SIGNOFF PASS brenta_smi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` among the passed checks (18 of 18 figures equal to those that
+r3c's ``--record`` wrote into ``runs/signoff.csv``).
+
+What is left after r3c
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The trunk rule (*Clock trunks and reserved tracks*): 108 wires, a third of
+  them on M5. Routed alone on the block the trunk nets make 108 as well, and
+  routed first in pin windows they made 49.
+* r3c is a clean clone whose last stages ran again at f5303ed. No ``make
+  signoff`` of f5303ed from an empty build folder has been run.
+* The ECO's setup repair is followed by a route of every wire, which moved the
+  worst path by 3.1 ps in r2 and 14.9 ps in r3. The swap stage covers what is
+  left after that route as long as swaps on the failing paths suffice.

@@ -1,6 +1,33 @@
 Hand-off views
 ==============
 
+r3c: views of release 1.1
+-------------------------
+
+``make signoff`` of run r3c (*Routing closure runs*) ended with ``make
+handoff`` on its final database, the one that sign-off passed, in about 20
+minutes beside other jobs. Every view was written, and every check and
+self-test of the views passed:
+
+* The abstract check found all 1,557 signal pins and both supply pins, the
+  29.052 um keep-out open on M1 to M5, and all 454 reserved M6 tracks and
+  591 reserved M7 tracks open, with no shape of the layout in an opening
+  (``lef_check.txt``). Its self-test failed on each of its three broken
+  abstracts.
+* The models in a tile reproduce the flat block's worst port slack of every
+  modelled group within 6 ps without derates (``model_check.txt``), and the
+  self-test, which shortens every compute input by 20 ps, failed at -22.8 ps.
+* The clock arrives at the block's registers, on average, 246.8 ps after the
+  clock pin at SS and 151.4 ps at FF for clk_core, and 121.9 and 79.2 ps for
+  pclk (``clock_arrival_SS.txt``, ``clock_arrival_FF.txt``); r2 read 247.6,
+  152.0, 121.7 and 79.0 ps.
+* The rule script's report in the hand-off set gives 108 trunk-layer
+  violations, no padding violation and no wire on a reserved track.
+
+The limits found on r2 below hold for r3c too: the models carry no derate,
+and hold at the block's outputs is not modelled (the tile reads it up to
+403 ps higher than the flat block at SS).
+
 r2: views of the frozen RTL
 ---------------------------
 

@@ -16,3 +16,5 @@ final-12,84edc97 with later finish and check fixes (branch first-pass),"detailed
 r1,"893d210 (ECO at 0f96d98, stopped)",detailed route; ECO stopped on DRT-1231,12 (frozen),-,"+6.1 (extracted, before ECO)",0,"-5.2 (extracted, before ECO)",0,1 router marker,-,Routing closure runs
 r2,4efdec8 to 2e08e60 (make signoff from a clean clone),"detailed route, ECO, fill, GDS, whole sign-off, scripts, hand-off views",12 (frozen),"62,697 placed",-2.8 (sign-off),-3.7 (sign-off),+8.9 (sign-off),0,"2 router, 0 DRC, LVS pass","9,036 (sign-off)",Routing closure runs
 r3,b083685 (make signoff from a clean clone),"detailed route, ECO, fill, GDS, whole sign-off (stopped in the scripts)",12 (frozen),"62,697 placed",-4.7 (sign-off),-4.7 (sign-off),+7.9 (sign-off),0,"0 router, 0 DRC, LVS pass","9,036 (sign-off)",Routing closure runs
+r3b,6b26e39 (r3's clone fast-forwarded; swap stage and later rebuilt),"threshold-voltage swap, fill, GDS, whole sign-off (stopped after it)",12 (frozen),"62,697 placed",+10.2 (sign-off),0,+7.9 (sign-off),0,"0 router, 0 DRC, LVS 24 opens","9,036 (sign-off)",Routing closure runs
+r3c,f5303ed (r3's clone fast-forwarded; swap stage and later rebuilt),"threshold-voltage swap, fill, GDS, whole sign-off, scripts, hand-off views",12 (frozen),"62,697 placed",+10.2 (sign-off),0,+7.9 (sign-off),0,"0 router, 0 DRC, LVS pass","9,036 (sign-off)",Routing closure runs

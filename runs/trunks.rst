@@ -144,18 +144,30 @@ has no per-net layer limit for the detailed router. Setting the signal range
 to M6 and M7 for a trunk-only route stops it at the pins (``DRT-0255``, no
 path), because it then cannot reach the M1 pins at all.
 
-The next step blocks M2 to M5 for the trunk nets alone
+The next probe blocks M2 to M5 while the trunk nets are routed
 (``runs/probes/trunk_windows.py``): the trunk nets are routed first, alone,
 with M2 to M5 blocked everywhere except a window at each of their pins (the
 pin widened by 0.35 um on each side, at most 0.9 um on each axis, 1,860
 windows and 3,031 blockages a layer). Their wires are then copied as special
 wires and the nets are made special, so that the router leaves them in place
 while it routes every other net, and afterwards the copies are removed and
-the nets made regular again. Copying and restoring was checked on the probe's
-database: 340 nets held and released, the rule script's list unchanged, and
+the nets made regular again. Copying and restoring was checked on the database
+of the trunk-only probe above: 340 nets held and released, the rule script's list unchanged, and
 the special wires of ``pclk`` equal to its wires shape for shape. The windowed
 first route is slow, since the router still visits the whole die in every
-pass: on 4 threads that shared the machine with a sign-off run it took 10 to
-15 minutes a pass, and it went from 310 markers after the first pass to about
-50 during the second. No whole result of this probe exists yet, so it did not
-join the flow.
+pass: on 4 threads that shared the machine with sign-off runs it took about
+ten minutes a pass, and it ended clean after four passes (310, 12, 2 and 0
+markers). The trunk nets alone then had 49 trunk-layer wires, against 108
+without the windows. The windows of neighbouring clock cells overlap into
+open corridors: ``g_bank[6].u_bank/read_gclk`` keeps its 1.57 um M2 wire,
+because the windows of its buffer's A pin, of the gate's CLK pin (a pin of
+the parent trunk net) and of the gate's GCLK pin join from 153.5 to 155.8 um.
+Windows are shared by every trunk net, and this router has no blockage for
+one net alone, so a window that stays open for one net is open for its
+neighbours too. Smaller windows would part most of them, but a pin under an
+M5 strap pair needs about 0.3 um to reach a free M5 track.
+
+The second route of this probe, every other net around the held trunk nets,
+was started on 4 threads at the end of the session; its result is in
+*What is left* below if it finished. The probe did not join the flow, and the
+rule stays missed.

@@ -191,6 +191,8 @@ for net in trunks:
         else:
             box = shape.getBox()
             odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+    # A special net keeps no global route: the router stops on its guides (DRT-0218) otherwise.
+    net.clearGuides()
     net.setSpecial()
     held.append(net)
 print(f"eco: {len(held)} trunk nets held")

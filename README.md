@@ -9,18 +9,18 @@ through the same banks, and the descriptors are written over APB on their own
 clock. The block is flat (`brenta_smi`), in ASAP7, at 850 MHz (1.176 ns) at
 the SS corner, with eight `fakeram_256x64` macros and about 51,000 cells.
 
-**Release 1.0, not signed off.** The frozen RTL is routed to GDS by
-`make signoff` from a clean clone (run r2), and sign-off gives SIGNOFF FAIL
-on two items: setup misses by 2.8 ps at SS on two endpoints, and the router's
-checker finds two spacing markers between one net and the keep-out's routing
-blockage. DRC, LVS, hold in both modes and every other check pass. The trunk
-rule of the manufacturability script is also missed (121 wires). Each miss
-stands in the pending list of sign-off (`signoff/pending`) with its figure
-and cause.
+**SIGNOFF PASS at run r3c; the trunk-layer rule is still missed.** The
+frozen RTL is routed to GDS with zero router markers, and the whole sign-off
+(`signoff run signoff/brenta_smi.toml --record`) gives SIGNOFF PASS with 28
+checks passed, in both modes at SS, TT and FF. One of the team's own rules is
+not met: the manufacturability script finds 108 clock-trunk wires on M2 to
+M5, where the trunks must route on M6 and M7 only. It stands in the pending
+list of sign-off (`signoff/pending`) with its figure and cause, and every
+other team script passes.
 
 ![final layout](doc/images/layout.png)
 
-The picture is the final database of run r2, with its cells coloured by unit
+The picture is the final database of run r3c, with its cells coloured by unit
 and the wiring left out: the macro row above the south-west keep-out (red
 hatch) with each bank's logic in its channel, the response crossbar (orange)
 in a band along the north side of the row, the four ROBs (blue) under their
@@ -30,45 +30,64 @@ buffers (brown) below the row.
 
 ## Status
 
-Run r2 is the `make signoff` of commit 2e08e60 from a clean clone (*Routing
-closure runs*). It rebuilt the design from synthesis, placed it in fences that
-follow the read-return path, routed it to zero router markers, ran the ECO
-stage (whose new routes left two), fill and the GDS, the whole sign-off with `--record`
-(`runs/signoff.csv`), the team's scripts and the hand-off views. Its verdict
-is SIGNOFF FAIL with 26 checks passed and `slack` and `routing` failed.
+Run r3 is the `make signoff` of commit b083685 from a clean clone, on 12
+threads (*Routing closure runs*). It rebuilt the design from synthesis,
+placed it in fences that follow the read-return path, routed it to zero
+router markers, and ran the ECO stage, which routed the block again to zero
+markers. Sign-off read setup -4.7 ps at SS on one endpoint. Its clone was then
+fast-forwarded to f5303ed, which adds a stage that swaps cells for their SLVT
+twins on the extracted final routes without touching a wire, and
+`make signoff` was run again there (r3c): the content stamps rebuilt only
+that stage and what follows it (fill, GDS, sign-off, the team's scripts and
+the hand-off views). That `make signoff` ends with an error, from the rule
+script alone. A first try at 6b26e39 (r3b) opened 24 nets, because the
+resizer's swaps removed their wires; the swaps are now made by odb alone and
+checked wire by wire. A `make signoff` of f5303ed from an empty build folder
+has not been run. Its stages before the swap stage have the same inputs as
+r3's, and r3 repeated r2 through detailed routing byte for byte, so it is
+expected to repeat r3 up to that stage; that expectation is not a measured
+result.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| words per cycle, unit stride | 6.0 | 6.000 | r2 sign-off, bench `test=workload` |
-| words per cycle, random indirect | 3.5 or more | 5.09 | r2 sign-off, bench `test=workload` |
-| read latency | 6 cycles or fewer | 5 | r2 sign-off, bench `test=workload` |
-| cells at synthesis | about 50,000 | 51,099 | r2, `1_synth` |
-| setup, func and shift, SS / TT / FF | 0 or better | **-2.8 ps** at SS in func on 2 of 22,620 endpoints, +180.4 / +245.8 ps at TT / FF | r2 sign-off |
-| hold, func and shift, SS / TT / FF | 0 or better | +8.9 ps (FF), +12.1 ps (TT), +17.9 ps (SS) | r2 sign-off |
-| clk_core skew, registers and macro clocks | 80 ps | 53.5 ps (sign-off); 65.9 / 49.3 / 39.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r2 |
-| scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains, four-state check pass | r2, `make scripts` |
-| clock slew | 60 ps | 43.4 ps | r2 sign-off |
-| router markers, DRC, LVS | none | **2** router markers; DRC and LVS pass | r2 sign-off |
-| static IR drop on VDD | 3% | 1.178% (8.2 mV) | r2 sign-off |
-| power at the workload, TT | reported | 33.2 mW | r2 sign-off |
-| die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r2 sign-off |
-| SLVT share of cells | 25% or less | 0.38% of 62,697 cells | r2, `scripts/slvt_share.py` |
-| manufacturability rules | 0 violations | **121** trunk-layer wires, no padding or reserved-track violation | r2, `scripts/check_rules.py` |
-| mutants caught | 26 of 30, 14 of 20 | 93.3% (28 of 30) and 100% of control mutants (20 of 20) | r2 sign-off |
-| coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r2 sign-off |
-| hand-off views | abstract and models checked | abstract matches the database (pins, keep-out, 1,045 reserved tracks open); models within 6 ps of flat timing without derates (hold at the outputs not modelled); both self-tests fail as they must | r2, `make handoff` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (slack, routing) | r2 |
+| words per cycle, unit stride | 6.0 | 6.000 | r3c sign-off, bench `test=workload` |
+| words per cycle, random indirect | 3.5 or more | 5.09 | r3c sign-off, bench `test=workload` |
+| read latency | 6 cycles or fewer | 5 | r3c sign-off, bench `test=workload` |
+| cells at synthesis | about 50,000 | 51,099 | r3, `1_synth` |
+| setup, func and shift, SS / TT / FF | 0 or better | +10.2 / +181.0 / +250.7 ps (func) | r3c sign-off |
+| hold, func and shift, SS / TT / FF | 0 or better | +18.0 / +12.8 / +7.9 ps | r3c sign-off |
+| clk_core skew, registers and macro clocks | 80 ps | 55.5 ps (sign-off); 65.9 / 49.3 / 39.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r3c |
+| scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains, four-state check pass | r3c, `make scripts` |
+| clock slew | 60 ps | 41.4 ps | r3c sign-off |
+| router markers, DRC, LVS | none | 0 router markers; DRC and LVS pass | r3c sign-off |
+| static IR drop on VDD | 3% | 1.181% (8.3 mV) | r3c sign-off |
+| power at the workload, TT | reported | 33.2 mW | r3c sign-off |
+| die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r3c sign-off |
+| SLVT share of cells | 25% or less | 0.40% of 62,697 cells | r3c, `scripts/slvt_share.py` |
+| manufacturability rules | 0 violations | **108** trunk-layer wires, no padding or reserved-track violation | r3c, `scripts/check_rules.py` |
+| mutants caught | 26 of 30, 14 of 20 | 93.3% (28 of 30) and 100% of control mutants (20 of 20) | r3c sign-off |
+| coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r3c sign-off |
+| hand-off views | abstract and models checked | abstract matches the database (pins, keep-out, 1,045 reserved tracks open); models within 6 ps of flat timing without derates (hold at the outputs not modelled); both self-tests fail as they must | r3c, `make handoff` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | r3c |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the frozen RTL as routed by run r2, handed to chip
-integration without sign-off. `make signoff` from a clean checkout rebuilds
-it and writes the hand-off views into `build/handoff` (abstract LEF, port
-timing models at SS and FF, netlists, SPEF, SDC of both modes, the rule script
-and its report), next to the GDS in `build/flow/6_final.gds`. The
-*Brenta-SMI integration guide* tells you what to do with each view. The open
-items are the three misses above, which are also listed below with their
-causes, and the weaknesses listed at the end of this file.
+Release 1.1 is the frozen RTL as routed and signed off by run r3c. On that
+run's database, `signoff run signoff/brenta_smi.toml --release` (with its own
+`--out`) gave SIGNOFF PASS with 29 checks passed, the recorded figures of
+`runs/signoff.csv` among them. `make signoff` rebuilds it and writes the
+hand-off views into `build/handoff` (abstract LEF, port timing models at SS
+and FF, netlists, SPEF, SDC of both modes, the rule script and its report),
+next to the GDS in `build/flow/6_final.gds`. The *Brenta-SMI integration
+guide* tells you what to do with each view.
+
+Against release 1.0 (r2, not signed off), setup at SS went from -2.8 to
++10.2 ps, the two router markers at the keep-out's edge are gone, and five
+cells were swapped to SLVT, four of them on the core reset's fan-out into the
+address generator. The
+one open item is the team's trunk-layer rule (108 wires, see below), which
+sign-off does not judge; it stays in the pending list, and the integrator
+should know that some clock-trunk wires run on M2 to M5 near their pins.
 
 ## RTL freeze
 
@@ -95,8 +114,8 @@ commit message.
 | `make test` | the CI test: testbench, coverage and mutants, the flow through detailed placement with its checks, the crossing testbench, `signoff --early`, the floorplan and scan check (916 s on 4 threads at 2e08e60) |
 | `make test-crossing` | the crossing testbench alone: every set of synchronized signals one edge late, against resets of either domain (about one minute) |
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow`; `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
-| `make signoff` | rebuild to GDS through the ECO stage, run the whole sign-off and the team's own scripts, and write the hand-off views (about three hours on 12 threads and 25 GB in r2) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow` (`eco` ends with the swap stage's `5_vt.odb`); `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
+| `make signoff` | rebuild to GDS through the ECO stage and the threshold-voltage swap stage, run the whole sign-off and the team's own scripts, and write the hand-off views (about three hours on 12 threads in r3; the ECO's session peaked at 26.6 GB) |
 | `make handoff` | write the hand-off views from `build/flow/6_final.odb` into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*) |
 
 The project needs the installed `signoff` command, which is the project's
@@ -120,22 +139,21 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Open items and known weaknesses
 
-- Setup at SS misses by 2.8 ps in func on two endpoints of the core reset's
-  fan-out (`u_core_reset/u_sync/sync_stage2` into `u_sched/beaten_q`). The
-  ECO's repair closed it to +0.3 ps on estimated routes for its new nets, and
-  the routed result came out 3.1 ps worse. A setup margin in the ECO's repair
-  would cover that spread, and no run has tried it yet.
-- The router's checker finds two M3 spacing markers between
-  `g_agu[0].u_agu/net3684` and the keep-out's routing blockage at its top
-  edge. The net crosses the 2 um gap between the keep-out and the macro row.
-  The blockage has no shape in the GDS, and the kit's DRC deck passes.
-  Blocking M2 to M4 in that gap, or a design-rule width on the keep-out's
-  blockage, would keep nets out of it, and no run has tried either.
-- The trunk layers are not held. On r2 the rule script found 121 trunk-layer
-  wires (281 on the trial netlist). Most of them are detours of the detailed
-  router, 1 to 6.5 um long, from a pin on M2 to M5 before it climbs to M6,
-  and a few lie on global-route guides below M6 on 7 nets. The router has no
-  per-net layer range (*Clock trunks and reserved tracks*).
+- The trunk layers are not held. On r3c the rule script found 108
+  trunk-layer wires on 65 of 340 trunk nets (121 on r2, 281 on the trial
+  netlist). Most of them are detours of the detailed router at trunk pins,
+  1 to 7 um on M2 to M5, and the longest (up to 22.3 um) lie on global-route
+  guides below M6 on 7 nets. Routed alone on the block, with no other net in
+  the way, the trunk nets still make 108 such wires, and the router has no
+  per-net layer limit. A probe that routes the trunk nets first, with M2 to M5
+  blocked outside windows at their pins, and then holds them while the rest is
+  routed, brought the trunk-only route to 49; it is not in the flow
+  (*Clock trunks and reserved tracks*).
+- The last setup misses are repaired after the ECO's route by SLVT swaps
+  (five cells in r3c), because the ECO's setup repair is followed by a route
+  of every wire that moved its worst path by 3.1 ps in r2 and 14.9 ps in r3.
+  If a future miss needs more than a swap, the ECO's margin or a second
+  repair round will be needed.
 - The ECO routes the whole block again (about 40 minutes on 12 threads),
   because routing only the touched nets stopped on a pin without access point
   and then left markers that no pass cleared (*Post-route ECO*).
