@@ -154,6 +154,13 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   of every wire that moved its worst path by 3.1 ps in r2 and 14.9 ps in r3.
   If a future miss needs more than a swap, the ECO's margin or a second
   repair round will be needed.
+- The keep-out's blockage is found by three separate pieces of code, in
+  `flow/macros.py`, `flow/pins.py` and `flow/regions.py`, and the ECO takes
+  its side from the floorplan's `die.tcl`. A change to the keep-out must be
+  followed in each of them.
+- `scripts/model_tile.tcl` cuts the port budgets out of
+  `constraints/func.sdc` at the comment `# Stop on a pattern that matches
+  nothing`. If that comment changes, the model check stops with an error.
 - The ECO routes the whole block again (about 40 minutes on 12 threads),
   because routing only the touched nets stopped on a pin without access point
   and then left markers that no pass cleared (*Post-route ECO*).
