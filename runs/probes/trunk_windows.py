@@ -23,8 +23,8 @@ ROOT = os.environ["ROOT"]
 LOWER = ("M2", "M3", "M4", "M5")
 # A window reaches this far past its pin on each side, and is at most this long on each axis,
 # which keeps every wire inside it under the rule script's 1 um of pin access
-WINDOW_MARGIN_UM = 0.35
-WINDOW_SIZE_UM = 0.9
+WINDOW_MARGIN_UM = float(os.environ.get("WINDOW_MARGIN_UM", "0.35"))
+WINDOW_SIZE_UM = float(os.environ.get("WINDOW_SIZE_UM", "0.9"))
 TRUNK_PASSES = 10
 
 openroad_tech = Tech()
