@@ -167,7 +167,28 @@ one net alone, so a window that stays open for one net is open for its
 neighbours too. Smaller windows would part most of them, but a pin under an
 M5 strap pair needs about 0.3 um to reach a free M5 track.
 
-The second route of this probe, every other net around the held trunk nets,
-was started on 4 threads at the end of the session; its result is in
-*What is left* below if it finished. The probe did not join the flow, and the
-rule stays missed.
+With smaller windows (``WINDOW_MARGIN_UM=0.2``, ``WINDOW_SIZE_UM=0.6``,
+3,415 blockages a layer) the trunk-only route went 408, 37, 30, 23, 23, 18,
+18 and 17 markers and stopped at the probe's limit of ten passes with 17, on
+14 trunk nets: metal spacing against the window blockages and against VSS,
+where a pin's window is too small to climb clear of its neighbours. The trunk
+nets then had 8 trunk-layer wires of 1.03 to 2.66 um (``g_read[*]`` gate
+outputs and two ``g_read[3].u_rob`` and ``g_read[0].u_rob`` subtree roots),
+and the probe would route the 14 marked nets again with the other nets,
+without windows.
+
+The second route of the probe with the 0.9 um windows, every other net around
+the 340 held trunk nets, first stopped at once: the router refuses global
+routes on a special net (``DRT-0218``, 294 nets), so the held nets now drop
+their guides. Run again on 8 threads, it went
+24,511, 5,110, 4,251, 334, 114, 49, 49, 7, 7, 2, 2, 2, 2 and 0 markers in 14
+passes (74 minutes, 23.0 GB at its peak), close to the ECO's own route, and
+then the router crashed while it wrote its pin access points back to the
+database (signal 11 in ``dbITerm::setAccessPoint``), so no database came out
+and the trunk wires of the whole route were not counted. The held special
+nets, whose pins the router does not access, are the likely cause; this was
+not examined.
+
+The probe did not join the flow, and the rule stays missed. Windows of about
+0.6 um that still let a pin under an M5 strap pair climb, with the ECO's
+route of the other nets, are the next step.
