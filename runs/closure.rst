@@ -456,7 +456,8 @@ What is left after r3c
 
 * The trunk rule (*Clock trunks and reserved tracks*): 108 wires, a third of
   them on M5. Routed alone on the block the trunk nets make 108 as well, and
-  routed first in pin windows they made 49.
+  routed first in pin windows they made 49 (0.9 um windows) and 8 (0.6 um
+  windows, with 17 router markers left).
 * r3c is a clean clone whose last stages ran again at f5303ed. No ``make
   signoff`` of f5303ed from an empty build folder has been run.
 * The ECO's setup repair is followed by a route of every wire, which moved the

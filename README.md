@@ -147,7 +147,8 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   the way, the trunk nets still make 108 such wires, and the router has no
   per-net layer limit. A probe that routes the trunk nets first, with M2 to M5
   blocked outside windows at their pins, and then holds them while the rest is
-  routed, brought the trunk-only route to 49; it is not in the flow
+  routed, brought the trunk-only route to 49 with 0.9 um windows and to 8 with
+  0.6 um windows (17 router markers left); it is not in the flow
   (*Clock trunks and reserved tracks*).
 - The last setup misses are repaired after the ECO's route by SLVT swaps
   (five cells in r3c), because the ECO's setup repair is followed by a route
