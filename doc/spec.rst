@@ -778,6 +778,9 @@ shadow of the scratchpad. Its runs cover:
   never written
 * every refused start and descriptor write
 * every indirect source, with the read ports held ready
+* a read and a write of one word that reach their bank in the order that the
+  scheduler's age rules give, once behind an offer that a DMA grant cancelled
+  and once with every entry of the writing stream blocked
 
 The workload run also gives the switching activity for power. A four-state
 simulation checks that no control output is unknown after reset, and a scan

@@ -752,6 +752,71 @@ def run_write_completion():
     return granted, response
 
 
+# Age order cases
+
+AGE_READY_EDGE = 200
+
+
+def age_cases(rob_entries):
+    """The two age order cases of the testbench's contention run.
+
+    A held read port lets its stream run ROB_ENTRIES + 1 words ahead, and each
+    word that the port then takes lets one more enter the window an edge
+    later. Reads give (base, count, stride, first edge at which the port takes
+    a word), writes (base, count, stride, edge at which wr takes the first
+    word). Edges count from AGE_READY_EDGE.
+    """
+    ahead = rob_entries + 1
+    cancelled = ("cancelled offer",
+                 {0: (8 * 10 + 1, ahead + 1, 8, 4), 3: (8 * 69 + 2 + ahead, ahead + 3, -1, 3)},
+                 {4: (8 * 69, 1, 1, 5)},
+                 5, (3, ahead + 2, 4, 0))
+    blocked = ("blocked window",
+               {0: (8 * 10 + 1, ahead + 1, 8, 4), 1: (8 * 29 + 1 + ahead, ahead + 2, -1, 4),
+                3: (8 * 100 - 8 * ahead, ahead + 1, 8, 6)},
+               {5: (8 * 100 + 1, 2, -1, 4)},
+               6, (3, ahead, 5, 1))
+    return cancelled, blocked
+
+
+def run_age_case(rob_entries, case):
+    """Return the cycles that grant the contested read and write, and whether the read saw the old word.
+
+    Three DMA reads wait behind responses held by dma_rsp_ready, so the third
+    is older than every stream entry and wins the cycle after its release.
+    """
+    name, reads, writes, response_edge, (reader, word, writer, writer_word) = case
+    model = Smi(rob_entries)
+    origin = AGE_READY_EDGE
+    model.rd_ready = lambda stream, cycle: stream in reads and cycle + 1 >= origin + reads[stream][3]
+    model.dma_rsp_ready = lambda cycle: cycle + 1 >= origin + response_edge
+    for stream, (base, count, stride, _) in list(reads.items()) + list(writes.items()):
+        model.configure(stream, Descriptor(base=base, counts=(count, 1, 1, 1), strides=(stride, 0, 0, 0)))
+    for row in (1, 2, 3):
+        model.dma_request(False, row)
+    model.run(20)
+    for stream in reads:
+        model.start(stream)
+    address = reads[reader][0] + word * reads[reader][2]
+    old_word = model.memory[address % WORDS]
+
+    # Start each write stream so that wr takes its first word at its edge
+    granted = {}
+    while model.busy() or model.cycle < origin + 20:
+        for stream, (_, _, _, edge) in writes.items():
+            if model.cycle + 1 == origin + edge:
+                model.start(stream)
+        grants, _ = model.schedule()
+        for entry in grants:
+            granted[(entry.stream, entry.word)] = model.cycle - origin
+        model.step()
+        if model.cycle > origin + 1000:
+            raise RuntimeError("age order case %s did not finish" % name)
+
+    seen = next(data for _, k, data, _ in model.port_log[reader] if k == word)
+    return name, granted[(reader, word)], granted[(writer, writer_word)], seen == old_word
+
+
 # Predictions
 
 def main():
@@ -802,6 +867,13 @@ def main():
     granted, response = run_write_completion()
     print("DMA write behind a held read: granted at edge %d, answered at edge %d, "
           "streams before and after the response read the old and the new line" % (granted, response))
+
+    for case in age_cases(args.rob[0]):
+        name, read_cycle, write_cycle, old_word = run_age_case(args.rob[0], case)
+        print("age order, %s: rd3 granted in cycle %d, the write in cycle %d, rd3 read the %s word"
+              % (name, read_cycle, write_cycle, "old" if old_word else "new"))
+        if not old_word or read_cycle >= write_cycle:
+            missed.append("age order, %s" % name)
 
     print()
     print("%-12s %-22s %-26s %s" % ("ROB_ENTRIES", "words_per_cycle_unit",

@@ -2308,6 +2308,135 @@ module brenta_smi_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Age order cases
+
+  // rd words taken while an age order case watches its port
+  bit [3:0] age_capture = '0;
+  logic [63:0] age_words [4][$];
+
+  always @(posedge clk_core)
+    for (int p = 0; p < 4; p++)
+      if (age_capture[p] && rd_valid[p] && rd_ready[p]) age_words[p].push_back(rd_data[p]);
+
+  // Hold every port, and keep a DMA read at the head of its buffer behind two responses held by dma_rsp_ready.
+  // That read is older than every entry written after it, so it wins the first cycle in which a response
+  // entry is free, and the stream offers of that cycle are cancelled but stay.
+  task automatic hold_ports_and_dma(input string what);
+    longint deadline;
+    set_ports(READY_LOW, 100, OFFER_OFF, 100);
+    dma_valid_percent = 100;
+    dma_rsp_percent = 100;
+    dma_rsp_hold = 1'b1;
+    for (int row = 1; row <= 3; row++) dma_push(1'b0, row);
+    deadline = cycle + 200;
+    while ((dma_queue.size() > 0 || dma_offered) && cycle < deadline) @(posedge clk_core);
+    if (dma_queue.size() > 0 || dma_offered) fail($sformatf("%s: third DMA read not taken with the responses held", what));
+  endtask
+
+  // Rewrite a word's row by DMA and return its settled value
+  task automatic settled_word(input int address, output logic [63:0] value);
+    fill_rows(address / 8, address / 8);
+    if (history[address].size() != 1) fail($sformatf("bench construction: word %0d not settled", address));
+    value = history[address][0].value;
+  endtask
+
+  // Let the held streams finish and compare the word that rd3 returned from a contested address
+  task automatic finish_age_case(input logic [5:0] mask, input int word, input logic [63:0] old_value,
+                                 input int address, input string what);
+    wait_idle(mask, 8, what);
+    wait_dma(what);
+    age_capture[3] = 1'b0;
+    dma_fence(0);
+    settle_words();
+    clear_status();
+    if (age_words[3].size() != run_length[3]) begin
+      fail($sformatf("%s: rd3 moved %0d words, expected %0d", what, age_words[3].size(), run_length[3]));
+    end else if (age_words[3][word] !== old_value) begin
+      fail($sformatf("%s: rd3 word %0d at address %0d is %h, the later write's word, expected the old word %h",
+                     what, word, address, age_words[3][word], old_value));
+    end else begin
+      note($sformatf("%s: rd3 read address %0d before the write", what, address));
+    end
+  endtask
+
+  // Stream 0 and stream 3 write a word each in bank 1 at one edge, stream 0's the older, and the DMA takes that
+  // cycle. At the next edge stream 3 and wr0 write a read and a write of WORD in bank 0, and the read must win
+  // bank 0, because stream 3's word in bank 1 still waits behind stream 0's cancelled offer.
+  task automatic age_cancelled_offer(input int ahead);
+    localparam int WORD = 8 * 69;
+    logic [63:0] old_value;
+    string what = "cancelled offer";
+
+    settled_word(WORD, old_value);
+    program_stream(0, 32'h0, 8 * 10 + 1, loop_word(ahead + 1, 8));
+    program_stream(3, 32'h0, WORD + 2 + ahead, loop_word(ahead + 3, -1));
+    program_stream(4, 32'h0, WORD, loop_word(1, 1));
+    hold_ports_and_dma(what);
+    start_stream(0);
+    start_stream(3);
+    start_stream(4);
+    wait_core(100);
+
+    // Release rd3, then rd0, then wr0 and the DMA responses, one edge apart
+    age_words[3].delete();
+    age_capture[3] = 1'b1;
+    @(posedge clk_core);
+    rd_mode[3] = READY_ALWAYS;
+    @(posedge clk_core);
+    rd_mode[0] = READY_ALWAYS;
+    @(posedge clk_core);
+    wr_mode[0] = OFFER_ALWAYS;
+    dma_rsp_hold = 1'b0;
+    finish_age_case(6'b011001, ahead + 2, old_value, WORD, what);
+  endtask
+
+  // Stream 1 and wr1 each write a word in bank 1 and then one in bank 0, where wr1 writes WORD, and the DMA takes
+  // the cycle after stream 0 has won bank 1. With both entries blocked wr1 offers only its older one, so stream 3's
+  // read of WORD, written one edge later, is alone in bank 0 and must read the old word.
+  task automatic age_blocked_window(input int ahead);
+    localparam int WORD = 8 * 100;
+    logic [63:0] old_value;
+    string what = "blocked window";
+
+    settled_word(WORD, old_value);
+    program_stream(0, 32'h0, 8 * 10 + 1, loop_word(ahead + 1, 8));
+    program_stream(1, 32'h0, 8 * 29 + 1 + ahead, loop_word(ahead + 2, -1));
+    program_stream(3, 32'h0, WORD - 8 * ahead, loop_word(ahead + 1, 8));
+    program_stream(5, 32'h0, WORD + 1, loop_word(2, -1));
+    hold_ports_and_dma(what);
+    start_stream(0);
+    start_stream(1);
+    start_stream(3);
+    start_stream(5);
+    wait_core(100);
+
+    // Release rd0, rd1 and wr1, then rd3 and the DMA responses two edges later
+    age_words[3].delete();
+    age_capture[3] = 1'b1;
+    @(posedge clk_core);
+    rd_mode[0] = READY_ALWAYS;
+    rd_mode[1] = READY_ALWAYS;
+    wr_mode[1] = OFFER_ALWAYS;
+    repeat (2) @(posedge clk_core);
+    rd_mode[3] = READY_ALWAYS;
+    dma_rsp_hold = 1'b0;
+    finish_age_case(6'b101011, ahead, old_value, WORD, what);
+  endtask
+
+  // A read stream with its port held runs ROB_ENTRIES words ahead into its reorder buffer and one more into
+  // its port register. Its next word enters the window one edge after the port takes a word.
+  task automatic age_order_cases();
+    logic [31:0] config_word;
+    int ahead;
+
+    reg_read(REG_CONFIG, config_word);
+    ahead = int'(config_word[7:0]) + 1;
+    age_cancelled_offer(ahead);
+    age_blocked_window(ahead);
+    set_ports(READY_ALWAYS, 100, OFFER_ALWAYS, 100);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: contention at the starvation bound
 
   task automatic dma_lone_reads(input int count);
@@ -2362,6 +2491,9 @@ module brenta_smi_tb;
     end
     report_bounds("mixed strides");
     dma_single = 1'b0;
+
+    // Decide a read and a write of one word by the age order
+    age_order_cases();
     read_back(0, ROWS - 1, "final contents");
   endtask
 
