@@ -27,6 +27,7 @@ Records of the runs that decided something are in this folder, one file each:
 * *Hand-off views*
 * *Crossing order runs*
 * *DMA write responses*
+* *Age order cases*
 * *Reference model and Murphi runs*
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
