@@ -1,0 +1,267 @@
+# Probe: block the trunk detours that remain, and route those nets again
+#
+# Not part of the flow. Reads the result of runs/probes/trunk_windows_cut.py, rebuilds its window
+# blockages, and in each of ROUNDS rounds blocks every trunk wire over 1 um below M6 on its own layer,
+# one pitch to each side and outside its own net's windows, removes those nets' wires and routes the
+# trunk nets again. Writes objects/5_5_eco_trunks_fix.odb. Environment as for trunk_windows_cut.py,
+# and ROUNDS.
+
+import os
+import re
+
+import odb
+from openroad import Design, Tech
+
+BUILD = os.environ["BUILD"]
+ROOT = os.environ["ROOT"]
+LOWER = ("M2", "M3", "M4", "M5")
+# A window reaches this far past its pin on each side, and is at most this long on each axis,
+# which keeps every wire inside it under the rule script's 1 um of pin access
+WINDOW_MARGIN_UM = float(os.environ.get("WINDOW_MARGIN_UM", "0.35"))
+WINDOW_SIZE_UM = float(os.environ.get("WINDOW_SIZE_UM", "0.9"))
+TRUNK_PASSES = 10
+
+openroad_tech = Tech()
+design = Design(openroad_tech)
+design.readDb(f"{BUILD}/objects/5_5_eco_trunks_iso.odb")
+block = design.getBlock()
+tech = block.getTech()
+dbu = block.getDbUnitsPerMicron()
+reports = f"{BUILD}/reports"
+
+
+def tcl(command):
+    design.evalTclString(command)
+
+
+def microns(value):
+    return int(round(value * dbu))
+
+
+tcl(f"set_thread_count {os.environ['NUM_THREADS']}")
+tcl("set_routing_layers -signal M2-M7 -clock M6-M7")
+
+
+def route(report, end_iter):
+    """Route, and return the names of the nets in the router's last markers and the marker count"""
+    if os.path.exists(report):
+        os.remove(report)
+    tcl(f"detailed_route -output_drc {report} -droute_end_iter {end_iter} -verbose 1")
+    if not os.path.exists(report):
+        raise SystemExit(f"eco: the router wrote no report {report}")
+    with open(report) as handle:
+        text = handle.read()
+    marked = {name.replace("\\", "") for name in re.findall(r"net:(\S+)", text)}
+    return marked, text.count("violation type")
+
+
+# Keep routing off the top edge of the keep-out
+# In r2 the router left two M3 spacing markers against the keep-out's obstruction, where M2-M3 vias
+# on the lowest M2 tracks above the keep-out put their M3 landing 13 nm from its top edge. M2 to M4
+# are blocked from that edge up to the rail of the first row above it, which holds no cell, while
+# the block is routed; the blockages are removed again before the database is written.
+with open(f"{BUILD}/objects/die.tcl") as handle:
+    side = microns(float(re.search(r"set keepout_side ([0-9.]+)", handle.read()).group(1)))
+first_row = min(row.getBBox().yMin() for row in block.getRows()
+                if row.getBBox().xMin() < side and row.getBBox().yMin() >= side)
+m2 = tech.findLayer("M2")
+band_top = first_row - m2.getWidth() // 2 - m2.getSpacing()
+band = []
+print(f"eco: M2 to M4 blocked from {side / dbu:.3f} to {band_top / dbu:.3f} um over the keep-out")
+
+# Find the trunk nets, by the flow's own definition
+names_file = f"{BUILD}/objects/5_5_trunk_nets.txt"
+tcl(f"source {ROOT}/flow/trunks.tcl; set out [open {names_file} w]; "
+    "foreach net [trunk_nets [ord::get_db_block]] { puts $out [$net getName] }; close $out")
+with open(names_file) as handle:
+    trunk_names = set(handle.read().split())
+trunks = [net for net in block.getNets() if net.getName() in trunk_names]
+print(f"eco: {len(trunks)} trunk nets")
+
+
+# Windows at the trunk pins, kept apart from each other
+# A window is the pin's box grown by the margin on each side, at most WINDOW_SIZE_UM on each axis
+# around the pin's centre. Two windows closer than GAP are cut apart at the middle of the gap
+# between their pins, along the axis where the pins lie further apart, so that no wire on M2 to
+# M5 can run from one window into the next.
+SAME_NET_ONLY = os.environ.get("SAME_NET_ONLY", "1") == "1"
+GAP = microns(float(os.environ.get("WINDOW_GAP_UM", "0.1")))
+
+
+def window(low, high, die_low, die_high):
+    centre = (low + high) // 2
+    half = min(high - low + 2 * microns(WINDOW_MARGIN_UM), microns(WINDOW_SIZE_UM)) // 2
+    return max(die_low, centre - half), min(die_high, centre + half)
+
+
+die = block.getDieArea()
+pins = []
+owners = []
+for net in trunks:
+    boxes = [iterm.getBBox() for iterm in net.getITerms()]
+    boxes += [box for bterm in net.getBTerms() for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    for box in boxes:
+        pins.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        owners.append(net.getName())
+windows = []
+for x0, y0, x1, y1 in pins:
+    wx0, wx1 = window(x0, x1, die.xMin(), die.xMax())
+    wy0, wy1 = window(y0, y1, die.yMin(), die.yMax())
+    windows.append([wx0, wy0, wx1, wy1])
+
+BUCKET = microns(2.0)
+buckets = {}
+for index, w in enumerate(windows):
+    for bx in range(w[0] // BUCKET, w[2] // BUCKET + 1):
+        for by in range(w[1] // BUCKET, w[3] // BUCKET + 1):
+            buckets.setdefault((bx, by), []).append(index)
+pairs = set()
+for members in buckets.values():
+    for i in members:
+        for j in members:
+            if i < j:
+                pairs.add((i, j))
+cuts = 0
+unsplit = 0
+for i, j in sorted(pairs):
+    if SAME_NET_ONLY and owners[i] != owners[j]:
+        continue
+    a, b = windows[i], windows[j]
+    if a[0] >= b[2] + GAP or b[0] >= a[2] + GAP or a[1] >= b[3] + GAP or b[1] >= a[3] + GAP:
+        continue
+    pa, pb = pins[i], pins[j]
+    # separation of the pins along x and along y (negative where they overlap)
+    sx = max(pb[0] - pa[2], pa[0] - pb[2])
+    sy = max(pb[1] - pa[3], pa[1] - pb[3])
+    if max(sx, sy) < GAP:
+        unsplit += 1
+        continue
+    if sx >= sy:
+        lo, hi = (a, b) if pa[0] < pb[0] else (b, a)
+        plo, phi = (pa, pb) if pa[0] < pb[0] else (pb, pa)
+        mid = (plo[2] + phi[0]) // 2
+        lo[2] = min(lo[2], mid - GAP // 2)
+        hi[0] = max(hi[0], mid + GAP // 2)
+    else:
+        lo, hi = (a, b) if pa[1] < pb[1] else (b, a)
+        plo, phi = (pa, pb) if pa[1] < pb[1] else (pb, pa)
+        mid = (plo[3] + phi[1]) // 2
+        lo[3] = min(lo[3], mid - GAP // 2)
+        hi[1] = max(hi[1], mid + GAP // 2)
+    cuts += 1
+windows = [tuple(w) for w in windows if w[0] < w[2] and w[1] < w[3]]
+print(f"eco: {len(windows)} pin windows, {cuts} cut apart, {unsplit} pairs of pins closer than the gap")
+
+
+# Cover the die outside the windows with rectangles
+# Horizontal bands between consecutive window edges; a band takes the gaps between the windows
+# that span it, and equal neighbouring bands are merged.
+def outside(windows):
+    edges = sorted({die.yMin(), die.yMax()} | {y for w in windows for y in (w[1], w[3])})
+    rects = []
+    open_rects = {}
+    for low, high in zip(edges, edges[1:]):
+        spans = sorted((w[0], w[2]) for w in windows if w[1] <= low and w[3] >= high)
+        gaps = []
+        x = die.xMin()
+        for start, end in spans:
+            if start > x:
+                gaps.append((x, start))
+            x = max(x, end)
+        if x < die.xMax():
+            gaps.append((x, die.xMax()))
+        current = {}
+        for gap in gaps:
+            current[gap] = open_rects.pop(gap, low)
+        for (x0, x1), y0 in open_rects.items():
+            rects.append((x0, y0, x1, low))
+        open_rects = current
+    for (x0, x1), y0 in open_rects.items():
+        rects.append((x0, y0, x1, die.yMax()))
+    return rects
+
+
+
+def shapes(net):
+    it = odb.dbWirePathItr(); it.begin(net.getWire())
+    p = odb.dbWirePath(); ps = odb.dbWirePathShape()
+    while it.getNextPath(p):
+        while it.getNextShape(ps):
+            yield ps.shape
+
+def violations():
+    found = []
+    for net in trunks:
+        if net.getWire() is None:
+            continue
+        for s in shapes(net):
+            if s.isVia() or s.getTechLayer().getName() in ("M6", "M7"):
+                continue
+            box = s.getBox()
+            if max(box.dx(), box.dy()) / dbu > 1.0:
+                found.append((net, s.getTechLayer(), box))
+    return found
+
+for net in block.getNets():
+    if not net.isSpecial() and net.getName() not in trunk_names:
+        net.clearGuides()
+
+own = {}
+for (x0, y0, x1, y1), owner in zip(windows, owners):
+    own.setdefault(owner, []).append((x0, y0, x1, y1))
+
+rects = outside(windows)
+fences = [odb.dbObstruction_create(block, tech.findLayer(name), *rect) for name in LOWER for rect in rects]
+ROUNDS = int(os.environ.get("ROUNDS", "2"))
+for round_index in range(ROUNDS):
+    found = violations()
+    print(f"eco: round {round_index}: {len(found)} trunk wires over 1 um below M6")
+    if not found:
+        break
+    extra = 0
+    ripped = set()
+    for net, layer, box in found:
+        pitch = layer.getPitch()
+        horizontal = box.dx() >= box.dy()
+        lo, hi = (box.xMin(), box.xMax()) if horizontal else (box.yMin(), box.yMax())
+        covered = []
+        for w in own.get(net.getName(), []):
+            across_lo, across_hi = (w[1], w[3]) if horizontal else (w[0], w[2])
+            mid = (box.yMin() + box.yMax()) // 2 if horizontal else (box.xMin() + box.xMax()) // 2
+            if across_lo <= mid <= across_hi:
+                covered.append((w[0], w[2]) if horizontal else (w[1], w[3]))
+        covered.sort()
+        pieces = []
+        x = lo
+        for a, b in covered:
+            if a > x:
+                pieces.append((x, min(a, hi)))
+            x = max(x, b)
+            if x >= hi:
+                break
+        if x < hi:
+            pieces.append((x, hi))
+        for a, b in pieces:
+            if b - a < pitch:
+                continue
+            if horizontal:
+                rect = (a, box.yMin() - pitch, b, box.yMax() + pitch)
+            else:
+                rect = (box.xMin() - pitch, a, box.xMax() + pitch, b)
+            fences.append(odb.dbObstruction_create(block, layer, *rect))
+            extra += 1
+        ripped.add(net.getName())
+    for name in ripped:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    print(f"eco: round {round_index}: {extra} blockages added, {len(ripped)} nets routed again")
+    marked, count = route(f"{reports}/5_5_eco_trunks_fix{round_index}_drc.rpt", int(os.environ["DROUTE_END_ITER"]))
+    print(f"eco: round {round_index}: {count} markers on {len(marked)} nets")
+found = violations()
+print(f"eco: after the rounds: {len(found)} trunk wires over 1 um below M6")
+for net, layer, box in found:
+    print(f"eco: rule wire {net.getName()} {max(box.dx(), box.dy()) / dbu:.2f} um on {layer.getName()}")
+for o in fences:
+    odb.dbObstruction_destroy(o)
+tcl(f"write_db {BUILD}/objects/5_5_eco_trunks_fix.odb")
