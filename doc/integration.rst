@@ -10,13 +10,14 @@ interface*, and the design and layout in *Brenta-SMI specification*. This
 guide covers what you need to place the block in a tile, connect it and time
 it.
 
-This guide describes release 1.1, the frozen RTL as routed and signed off by
-run r3c (the ``make signoff`` of commit b083685 from a clean clone, with its
-last stages run again at f5303ed; see the README). Sign-off passes in both
-modes at SS, TT and FF. The team's own rule that clock trunks route on M6 and
-M7 only is not met: 108 trunk wires run on M2 to M5, most of them within a few
-micrometres of a clock buffer's pin. The figures below are r3c's unless marked
-otherwise.
+This guide describes release 1.2, the frozen RTL as routed by run r4 (the
+``make signoff`` of commit bbfefab from an empty build folder, which rebuilt
+release 1.1's databases byte for byte) and passed by the sign-off again in run
+r4b at 4f167cd (see the README). Sign-off passes in both modes at SS, TT and
+FF. The team's own rule that clock trunks route on M6 and M7 only is not met,
+so the block is not signed off: 108 trunk wires run on M2 to M5, most of them
+within a few micrometres of a clock buffer's pin. The figures below are r4b's,
+which equal r3c's, unless marked otherwise.
 
 Hand-off views
 --------------
@@ -274,10 +275,10 @@ project's pending list.
 ==============================================  ===================================================
 item                                            state
 ==============================================  ===================================================
-routing and GDS                                 r3c: routed, 0 router markers, DRC and LVS pass
-sign-off run at every corner and mode           r3c: SIGNOFF PASS, and with --release too
-manufacturability rule script, zero violations  r3c: 108 trunk-layer violations (open)
-static IR drop                                  r3c: 8.3 mV (1.18%), fed along every M9 strap
-abstract LEF                                    r3c: checked against the database, pass
-Liberty models at SS and FF                     r3c: within 6 ps of flat timing in a tile, pass
+routing and GDS                                 r4b: routed, 0 router markers, DRC and LVS pass
+sign-off run at every corner and mode           r4b: SIGNOFF PASS, and with --release too
+manufacturability rule script, zero violations  r4b: 108 trunk-layer violations (open)
+static IR drop                                  r4b: 8.3 mV (1.18%), fed along every M9 strap
+abstract LEF                                    r4b: checked against the database, pass
+Liberty models at SS and FF                     r4b: within 6 ps of flat timing in a tile, pass
 ==============================================  ===================================================

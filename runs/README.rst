@@ -31,7 +31,7 @@ Records of the runs that decided something are in this folder, one file each:
 * *Reference model and Murphi runs*
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-of the whole sign-off run of r3c, the run that signed off the frozen RTL
-(*Routing closure runs*). The probes under ``probes/`` are the scripts of the
+of the whole sign-off run of r3c, the first run that passed, which r4 and r4b
+wrote again unchanged (*Routing closure runs*). The probes under ``probes/`` are the scripts of the
 trunk-layer experiments in *Clock trunks and reserved tracks*; they are not
 part of the flow.

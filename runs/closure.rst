@@ -463,3 +463,61 @@ What is left after r3c
 * The ECO's setup repair is followed by a route of every wire, which moved the
   worst path by 3.1 ps in r2 and 14.9 ps in r3. The swap stage covers what is
   left after that route as long as swaps on the failing paths suffice.
+
+r4: make signoff from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r4 is ``make signoff`` of bbfefab in a new clone with an empty build folder, on
+12 threads, with no step run by hand. bbfefab has the flow of f5303ed; the
+commits between them change documents, records and probes only. The run took
+3 h 11 min from synthesis to the last hand-off check. Detailed routing took
+2,782 s (24,223, 4,893, 4,202, 194 ... 2 and 0 markers in 12 passes) and the
+ECO 2,511 s (24,081, 4,848, 3,942, 208, 40, 6, 2, 2 and 0 in 9 passes, peak
+26.7 GB).
+
+Every database of the flow is byte for byte the same as r3's and r3c's, from
+the synthesized netlist through ``3_place.odb``, ``4_cts.odb``,
+``5_route.odb``, ``5_eco.odb`` and ``5_vt.odb`` to ``6_final.odb``. The GDS
+differs from r3c's only in the dates of its library and structure records
+(12,313,087 records, equal once those dates are left out).
+
+The whole sign-off gave::
+
+   SIGNOFF PASS brenta_smi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +10.2 ps at SS and hold +7.9 ps at FF, 0 router markers, DRC and
+LVS pass, and every recorded figure equal to r3c's, so ``--record`` left
+``runs/signoff.csv`` unchanged. The team's scripts gave r3c's results again:
+the rule script 108 trunk-layer wires and no other violation (the one failing
+script, so ``make signoff`` ended with an error), and every other script and
+self-test passed. The hand-off views were written and their checks passed.
+
+r4b: sign-off at 4f167cd
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+r4's clone was fast-forwarded to 4f167cd, whose commits after bbfefab add the
+testbench's age order cases (*Age order cases*), the trunk probes and a new
+text for the pending row. No input of a flow stage changed, and ``make
+signoff`` rebuilt nothing before the sign-off. The sign-off gave SIGNOFF PASS
+with 28 checks passed and the same figures as r4, except that the mutants
+check now catches 30 of 30 (28 of 30 in r3c and r4) and 20 of 20 control
+mutants. The team's scripts and the hand-off views gave r4's results again;
+the hand-off files equal r3c's apart from dates and the paths that some
+reports name (*Hand-off views*). On the same database, ``signoff run
+signoff/brenta_smi.toml --release --out build/signoff/release`` gave::
+
+   SIGNOFF PASS brenta_smi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` among the passed checks (18 of 18 figures equal to
+``runs/signoff.csv``).
+
+What is left after r4
+~~~~~~~~~~~~~~~~~~~~~
+
+* The trunk rule (*Clock trunks and reserved tracks*): 108 wires. Three
+  attempts missed it. The best, a trunk-first route in pin windows, made 47
+  on the whole block. The cause is the placement of the trunk clock cells
+  side by side, and the next step is to space them in the tree stage.
+* The ECO's setup repair is followed by a route of every wire, which moved the
+  worst path by 3.1 ps in r2 and 14.9 ps in r3. The swap stage covers what is
+  left after that route as long as swaps on the failing paths suffice.

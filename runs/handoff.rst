@@ -1,6 +1,16 @@
 Hand-off views
 ==============
 
+r4 and r4b: views of release 1.2
+--------------------------------
+
+``make handoff`` ran at the end of r4 and again in r4b, on the final database
+that r4 rebuilt byte for byte from an empty build folder. Every view and check
+result equals r3c's below. The abstract, the Liberty models, both netlists,
+both SDC files, the clock arrivals and the model check are the same files.
+The GDS and the SPEF files differ only in their dates, and the scan chain
+list, the LEF check and the rule report only in the paths they name.
+
 r3c: views of release 1.1
 -------------------------
 

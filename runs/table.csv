@@ -18,3 +18,5 @@ r2,4efdec8 to 2e08e60 (make signoff from a clean clone),"detailed route, ECO, fi
 r3,b083685 (make signoff from a clean clone),"detailed route, ECO, fill, GDS, whole sign-off (stopped in the scripts)",12 (frozen),"62,697 placed",-4.7 (sign-off),-4.7 (sign-off),+7.9 (sign-off),0,"0 router, 0 DRC, LVS pass","9,036 (sign-off)",Routing closure runs
 r3b,6b26e39 (r3's clone fast-forwarded; swap stage and later rebuilt),"threshold-voltage swap, fill, GDS, whole sign-off (stopped after it)",12 (frozen),"62,697 placed",+10.2 (sign-off),0,+7.9 (sign-off),0,"0 router, 0 DRC, LVS 24 opens","9,036 (sign-off)",Routing closure runs
 r3c,f5303ed (r3's clone fast-forwarded; swap stage and later rebuilt),"threshold-voltage swap, fill, GDS, whole sign-off, scripts, hand-off views",12 (frozen),"62,697 placed",+10.2 (sign-off),0,+7.9 (sign-off),0,"0 router, 0 DRC, LVS pass","9,036 (sign-off)",Routing closure runs
+r4,bbfefab (make signoff from an empty build folder),"detailed route, ECO, threshold-voltage swap, fill, GDS, whole sign-off, scripts, hand-off views",12 (frozen),"62,697 placed",+10.2 (sign-off),0,+7.9 (sign-off),0,"0 router, 0 DRC, LVS pass","9,036 (sign-off)",Routing closure runs
+r4b,4f167cd (r4's clone fast-forwarded; nothing rebuilt),"whole sign-off, scripts, hand-off views",12 (frozen),"62,697 placed",+10.2 (sign-off),0,+7.9 (sign-off),0,"0 router, 0 DRC, LVS pass","9,036 (sign-off)",Routing closure runs

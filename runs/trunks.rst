@@ -192,3 +192,70 @@ not examined.
 The probe did not join the flow, and the rule stays missed. Windows of about
 0.6 um that still let a pin under an M5 strap pair climb, with the ECO's
 route of the other nets, are the next step.
+
+Third attempt: windows cut apart, and detours blocked round by round
+--------------------------------------------------------------------
+
+The 47 to 49 wires that the 0.9 um windows leave show where the windows join.
+The gated subtrees of the ROBs and windows place their entry gates (ICGx1,
+with a CLK pin 0.54 um long) and the subtree buffers (BUFx12f, with a Y pin
+0.64 um long) side by side, so the windows of a dozen pins of different nets
+touch. A net then runs through them on M4 and M5, for example
+``clknet_0_g_read[3].u_rob/g_entry[5].gclk`` with 2.6 um of M5 among the
+entry gates of ``g_read[3]``. A wire along a BUFx12f's Y pin to the next
+pin already reaches 1.1 um (``clknet_4_4__leaf_clk_core_regs`` on M2).
+
+Three more variants of the trunk-only route ran on r2's ECO database, on 3
+threads beside the sign-off run r4 (``runs/probes/trunk_windows_cut.py`` and
+``runs/probes/trunk_reblock.py``). The first two cut touching windows apart
+in the middle between their pins and count the pairs of pins that lie too
+close for a cut. The third starts from the second and, in each round, blocks
+every trunk wire over 1 um below M6 on its own layer, one pitch to each side
+and outside its own net's windows, and routes those nets again.
+
+=====================================================  =====================================  =================
+windows                                                markers after each pass                trunk-layer wires
+=====================================================  =====================================  =================
+0.9 um (second attempt)                                310, 12, 2, 0                          49
+0.6 um (second attempt)                                408, 37 ... 17 (10 passes)             8
+1.0 um, every pair closer than 0.1 um cut (2,039       755, 494, 468, 384 (stopped)           not counted
+cuts, 277 pairs of pins too close)
+0.9 um, pairs of one net cut (117 cuts, 14 too close)  318, 18, 7, 2, 2, 2, 2 ... 2            47
+the same, then two rounds of blocking (48 and 33       149 ... 2, then 135 ... 4              33, then 29
+blockages, 32 and 25 nets routed again)
+=====================================================  =====================================  =================
+
+Cutting every pair apart leaves windows too narrow to climb out of the
+clusters, and that route did not converge. Cutting only the windows of one
+net changes almost nothing, because the corridors run through the windows of
+other nets. Blocking the detours found makes the router take the next free
+track or layer, and each round removed only a quarter of them.
+
+The crash of the second route was reproduced in ten minutes by a single pass
+that routes 300 other nets around the held trunk nets
+(``runs/probes/held_wires_detached.py``): signal 11 in
+``dbITerm::setAccessPoint``, called from the router's
+``updateDbAccessPoints``. Detaching the held nets' own wires did not prevent
+it. With the held nets' pins disconnected for the route and connected again
+afterwards (``runs/probes/held_pins_disconnected.py``), the pass ended
+normally, since the router writes no access point for a pin without a net,
+and all 340 held wires came back shape for shape.
+
+With that, the second route of the trunk-first ECO ran to the end
+(``runs/probes/trunk_second_route.py``, 6 threads beside the sign-off runs):
+every other net routed around the 338 held trunk nets of the cut 0.9 um
+windows, and the two trunk nets left in markers routed with them, in 24,929,
+5,071, 4,231, 224, 63, 18, 11, 11, 1, 1, 1 and 0 markers in 12 passes
+(82 minutes, 22.4 GB at its peak). All 338 wires came back shape for shape.
+The rule script on that database found 47 trunk-layer wires, no padding
+violation and no wire on a reserved track, against 121 for the same ECO
+database routed by the flow (r2) and 108 for r3 and r4.
+
+The trunk-first route thus more than halves the count but did not reach zero
+in any variant, and the trunk rule stays missed after three attempts. The
+cause lies in the placement: trunk clock cells stand side by side, with long
+M1 pins, so no window can be both large enough to climb and apart from its
+neighbours. The next step is to space the trunk-level clock buffers and gates
+in the tree stage, so that each pin gets a window of its own, and to route the
+trunk nets first in the ECO with the held pins disconnected. That changes the
+placement and needs a full run. The flow is unchanged.

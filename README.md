@@ -9,19 +9,23 @@ through the same banks, and the descriptors are written over APB on their own
 clock. The block is flat (`brenta_smi`), in ASAP7, at 850 MHz (1.176 ns) at
 the SS corner, with eight `fakeram_256x64` macros and about 51,000 cells.
 
-**SIGNOFF PASS at run r3c; the trunk-layer rule is still missed.** The
-frozen RTL is routed to GDS with zero router markers, and the whole sign-off
-(`signoff run signoff/brenta_smi.toml --record`) gives SIGNOFF PASS with 28
-checks passed, in both modes at SS, TT and FF. One of the team's own rules is
-not met: the manufacturability script finds 108 clock-trunk wires on M2 to
-M5, where the trunks must route on M6 and M7 only. It stands in the pending
-list of sign-off (`signoff/pending`) with its figure and cause, and every
-other team script passes.
+**Not signed off: SIGNOFF PASS at run r4b, with the trunk-layer rule
+missed.** The frozen RTL is routed to GDS with zero router markers, and the
+whole sign-off (`signoff run signoff/brenta_smi.toml --record`) gives
+SIGNOFF PASS with 28 checks passed, in both modes at SS, TT and FF. `make
+signoff` from an empty build folder (run r4) rebuilds the same databases
+byte for byte. One of the team's own rules is not met: the manufacturability
+script finds 108 clock-trunk wires on M2 to M5, where the trunks must route
+on M6 and M7 only. It stands in the pending list of sign-off
+(`signoff/pending`) with its figure and cause, after three attempts, and
+every other team script passes. The design counts as signed off only when
+the sign-off passes and every one of the team's scripts passes too, so it is
+not signed off yet.
 
 ![final layout](doc/images/layout.png)
 
-The picture is the final database of run r3c, with its cells coloured by unit
-and the wiring left out: the macro row above the south-west keep-out (red
+The picture is the final database of r3c, which r4 rebuilt byte for byte,
+with its cells coloured by unit and the wiring left out: the macro row above the south-west keep-out (red
 hatch) with each bank's logic in its channel, the response crossbar (orange)
 in a band along the north side of the row, the four ROBs (blue) under their
 read pins, the APB registers (pink) along the west edge, the scheduler (red),
@@ -30,64 +34,65 @@ buffers (brown) below the row.
 
 ## Status
 
-Run r3 is the `make signoff` of commit b083685 from a clean clone, on 12
-threads (*Routing closure runs*). It rebuilt the design from synthesis,
-placed it in fences that follow the read-return path, routed it to zero
-router markers, and ran the ECO stage, which routed the block again to zero
-markers. Sign-off read setup -4.7 ps at SS on one endpoint. Its clone was then
-fast-forwarded to f5303ed, which adds a stage that swaps cells for their SLVT
-twins on the extracted final routes without touching a wire, and
-`make signoff` was run again there (r3c): the content stamps rebuilt only
-that stage and what follows it (fill, GDS, sign-off, the team's scripts and
-the hand-off views). That `make signoff` ends with an error, from the rule
-script alone. A first try at 6b26e39 (r3b) opened 24 nets, because the
-resizer's swaps removed their wires; the swaps are now made by odb alone and
-checked wire by wire. A `make signoff` of f5303ed from an empty build folder
-has not been run. Its stages before the swap stage have the same inputs as
-r3's, and r3 repeated r2 through detailed routing byte for byte, so it is
-expected to repeat r3 up to that stage; that expectation is not a measured
-result.
+Run r4 is `make signoff` of commit bbfefab in a new clone with an empty
+build folder, on 12 threads (*Routing closure runs*). It rebuilt the design
+from synthesis, placed it in fences that follow the read-return path, routed
+it to zero router markers, ran the ECO stage, which routes the block again to
+zero markers, and the stage that swaps cells on the last failing paths for
+their SLVT twins without touching a wire. It took 3 h 11 min. Every database
+it wrote, from the synthesized netlist to `6_final.odb`, is byte for byte the
+same as that of r3c, the first run to pass, which had reached it from a clean
+clone of b083685 fast-forwarded to f5303ed. The clone was then fast-forwarded
+to 4f167cd, whose commits after bbfefab add two testbench cases (*Age order
+cases*), the trunk probes and a new text for the pending row, and change no
+input of the flow. `make signoff` there (r4b) rebuilt nothing, and ran the
+sign-off, the team's scripts and the hand-off views again. Each run ends
+with an error from the rule script alone.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| words per cycle, unit stride | 6.0 | 6.000 | r3c sign-off, bench `test=workload` |
-| words per cycle, random indirect | 3.5 or more | 5.09 | r3c sign-off, bench `test=workload` |
-| read latency | 6 cycles or fewer | 5 | r3c sign-off, bench `test=workload` |
-| cells at synthesis | about 50,000 | 51,099 | r3, `1_synth` |
-| setup, func and shift, SS / TT / FF | 0 or better | +10.2 / +181.0 / +250.7 ps (func) | r3c sign-off |
-| hold, func and shift, SS / TT / FF | 0 or better | +18.0 / +12.8 / +7.9 ps | r3c sign-off |
-| clk_core skew, registers and macro clocks | 80 ps | 55.5 ps (sign-off); 65.9 / 49.3 / 39.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r3c |
-| scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains, four-state check pass | r3c, `make scripts` |
-| clock slew | 60 ps | 41.4 ps | r3c sign-off |
-| router markers, DRC, LVS | none | 0 router markers; DRC and LVS pass | r3c sign-off |
-| static IR drop on VDD | 3% | 1.181% (8.3 mV) | r3c sign-off |
-| power at the workload, TT | reported | 33.2 mW | r3c sign-off |
-| die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r3c sign-off |
-| SLVT share of cells | 25% or less | 0.40% of 62,697 cells | r3c, `scripts/slvt_share.py` |
-| manufacturability rules | 0 violations | **108** trunk-layer wires, no padding or reserved-track violation | r3c, `scripts/check_rules.py` |
-| mutants caught | 26 of 30, 14 of 20 | 100% (30 of 30) and 100% of control mutants (20 of 20) | `signoff run --only mutants -j 1` at af73259 (*Age order cases*); 28 of 30 at r3c sign-off |
-| coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r3c sign-off |
-| hand-off views | abstract and models checked | abstract matches the database (pins, keep-out, 1,045 reserved tracks open); models within 6 ps of flat timing without derates (hold at the outputs not modelled); both self-tests fail as they must | r3c, `make handoff` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | r3c |
+| words per cycle, unit stride | 6.0 | 6.000 | r4b sign-off, bench `test=workload` |
+| words per cycle, random indirect | 3.5 or more | 5.09 | r4b sign-off, bench `test=workload` |
+| read latency | 6 cycles or fewer | 5 | r4b sign-off, bench `test=workload` |
+| cells at synthesis | about 50,000 | 51,099 | r4, `1_synth` |
+| setup, func and shift, SS / TT / FF | 0 or better | +10.2 / +181.0 / +250.7 ps (func) | r4b sign-off |
+| hold, func and shift, SS / TT / FF | 0 or better | +18.0 / +12.8 / +7.9 ps | r4b sign-off |
+| clk_core skew, registers and macro clocks | 80 ps | 55.5 ps (sign-off); 65.9 / 49.3 / 39.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r4b |
+| scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains, four-state check pass | r4b, `make scripts` |
+| clock slew | 60 ps | 41.4 ps | r4b sign-off |
+| router markers, DRC, LVS | none | 0 router markers; DRC and LVS pass | r4b sign-off |
+| static IR drop on VDD | 3% | 1.181% (8.3 mV) | r4b sign-off |
+| power at the workload, TT | reported | 33.2 mW | r4b sign-off |
+| die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r4b sign-off |
+| SLVT share of cells | 25% or less | 0.40% of 62,697 cells | r4b, `scripts/slvt_share.py` |
+| manufacturability rules | 0 violations | **108** trunk-layer wires, no padding or reserved-track violation | r4b, `scripts/check_rules.py` |
+| mutants caught | 26 of 30, 14 of 20 | 100% (30 of 30) and 100% of control mutants (20 of 20) | r4b sign-off (28 of 30 at r3c, before the *Age order cases*) |
+| coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r4b sign-off |
+| hand-off views | abstract and models checked | abstract matches the database (pins, keep-out, 1,045 reserved tracks open); models within 6 ps of flat timing without derates (hold at the outputs not modelled); both self-tests fail as they must | r4b, `make handoff` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | r4b |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the frozen RTL as routed and signed off by run r3c. On that
-run's database, `signoff run signoff/brenta_smi.toml --release` (with its own
+Release 1.2 is the database of release 1.1, rebuilt byte for byte by run r4
+from an empty build folder, with the sign-off run again at 4f167cd (r4b). On
+r4b's database, `signoff run signoff/brenta_smi.toml --release` (with its own
 `--out`) gave SIGNOFF PASS with 29 checks passed, the recorded figures of
-`runs/signoff.csv` among them. `make signoff` rebuilds it and writes the
-hand-off views into `build/handoff` (abstract LEF, port timing models at SS
-and FF, netlists, SPEF, SDC of both modes, the rule script and its report),
-next to the GDS in `build/flow/6_final.gds`. The *Brenta-SMI integration
-guide* tells you what to do with each view.
+`runs/signoff.csv` among them. It is not signed off, because the team's
+trunk-layer rule is missed (108 wires, see below). That rule is not judged by
+the sign-off command, and it stays in the pending list. You should know that
+some clock-trunk wires run on M2 to M5 near their pins. `make signoff`
+rebuilds the release and writes the hand-off views into `build/handoff`
+(abstract LEF, port timing models at SS and FF, netlists, SPEF, SDC of both
+modes, the rule script and its report), next to the GDS in
+`build/flow/6_final.gds`. The *Brenta-SMI integration guide* tells you what
+to do with each view.
 
-Against release 1.0 (r2, not signed off), setup at SS went from -2.8 to
-+10.2 ps, the two router markers at the keep-out's edge are gone, and five
-cells were swapped to SLVT, four of them on the core reset's fan-out into the
-address generator. The
-one open item is the team's trunk-layer rule (108 wires, see below), which
-sign-off does not judge; it stays in the pending list, and the integrator
-should know that some clock-trunk wires run on M2 to M5 near their pins.
+Against release 1.1 (r3c), the layout and every view are unchanged. The
+testbench has two more cases, and the mutants check catches 30 of 30. Against
+release 1.0 (r2, not signed off), setup at SS went from -2.8 to +10.2 ps, the
+two router markers at the keep-out's edge are gone, and five cells were
+swapped to SLVT, four of them on the core reset's fan-out into the address
+generator.
 
 ## RTL freeze
 
@@ -111,11 +116,11 @@ commit message.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: testbench, coverage and mutants, the flow through detailed placement with its checks, the crossing testbench, `signoff --early`, the floorplan and scan check (1,026 s on 4 threads at f5303ed, beside other jobs) |
+| `make test` | the CI test: testbench, coverage and mutants, the flow through detailed placement with its checks, the crossing testbench, `signoff --early`, the floorplan and scan check (1,024 s on 4 threads at 0c30cf6, beside other jobs) |
 | `make test-crossing` | the crossing testbench alone: every set of synchronized signals one edge late, against resets of either domain (about one minute) |
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow` (`eco` ends with the swap stage's `5_vt.odb`); `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
-| `make signoff` | rebuild to GDS through the ECO stage and the threshold-voltage swap stage, run the whole sign-off and the team's own scripts, and write the hand-off views (about three hours on 12 threads in r3; the ECO's session peaked at 26.6 GB) |
+| `make signoff` | rebuild to GDS through the ECO stage and the threshold-voltage swap stage, run the whole sign-off and the team's own scripts, and write the hand-off views (3 h 11 min on 12 threads in r4; the ECO's session peaked at 26.7 GB) |
 | `make handoff` | write the hand-off views from `build/flow/6_final.odb` into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*) |
 
 The project needs the installed `signoff` command, which is the project's
@@ -139,17 +144,18 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Open items and known weaknesses
 
-- The trunk layers are not held. On r3c the rule script found 108
+- The trunk layers are not held. On r4 the rule script found 108
   trunk-layer wires on 65 of 340 trunk nets (121 on r2, 281 on the trial
   netlist). Most of them are detours of the detailed router at trunk pins,
   1 to 7 um on M2 to M5, and the longest (up to 22.3 um) lie on global-route
-  guides below M6 on 7 nets. Routed alone on the block, with no other net in
-  the way, the trunk nets still make 108 such wires, and the router has no
-  per-net layer limit. A probe that routes the trunk nets first, with M2 to M5
-  blocked outside windows at their pins, and then holds them while the rest is
-  routed, brought the trunk-only route to 49 with 0.9 um windows and to 8 with
-  0.6 um windows (17 router markers left); it is not in the flow
-  (*Clock trunks and reserved tracks*).
+  guides below M6 on 7 nets. Routed alone on the block the trunk nets still
+  make 108 such wires, and the router has no per-net layer limit. Probes that
+  route the trunk nets first, with M2 to M5 blocked outside windows at their
+  pins, left 47 to 49 such wires on the trunk nets alone, and blocking the
+  detours that remained, round by round, brought that to 33 and then 29.
+  Windows join where trunk clock cells stand side by side, so the next step is
+  to space those cells in the tree stage (*Clock trunks and reserved tracks*).
+  The flow is unchanged.
 - The last setup misses are repaired after the ECO's route by SLVT swaps
   (five cells in r3c), because the ECO's setup repair is followed by a route
   of every wire that moved its worst path by 3.1 ps in r2 and 14.9 ps in r3.
@@ -159,6 +165,12 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   `flow/macros.py`, `flow/pins.py` and `flow/regions.py`, and the ECO takes
   its side from the floorplan's `die.tcl`. A change to the keep-out must be
   followed in each of them.
+- The swap stage repeats code of other files: its opening, which opens the
+  routed block in both modes and reads the extraction at each corner, is the
+  ECO's opening line for line, and its record of each cell's master is
+  written again in `tests/footprint_fails.tcl`. A change to either must be
+  made in both places. They were left as they are so that the flow of r4, the
+  run from an empty build folder, stays the flow of this release.
 - `scripts/model_tile.tcl` cuts the port budgets out of
   `constraints/func.sdc` at the comment `# Stop on a pattern that matches
   nothing`. If that comment changes, the model check stops with an error.
