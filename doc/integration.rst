@@ -17,7 +17,9 @@ r4b at 4f167cd (see the README). Sign-off passes in both modes at SS, TT and
 FF. The team's own rule that clock trunks route on M6 and M7 only is not met,
 so the block is not signed off: 108 trunk wires run on M2 to M5, most of them
 within a few micrometres of a clock buffer's pin. The figures below are r4b's,
-which equal r3c's, unless marked otherwise.
+which equal r3c's, unless marked otherwise. Run r5, the ``make signoff`` of
+ee5d031 (the same flow) from an empty build folder on another machine, gave
+the same figures.
 
 Hand-off views
 --------------

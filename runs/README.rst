@@ -32,6 +32,8 @@ Records of the runs that decided something are in this folder, one file each:
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of the whole sign-off run of r3c, the first run that passed, which r4 and r4b
-wrote again unchanged (*Routing closure runs*). The probes under ``probes/`` are the scripts of the
+wrote again unchanged (*Routing closure runs*). ``r5_hashes.txt`` holds the
+sha256 of r5's databases, written by the command that its header names, for
+comparing a later run byte for byte. The probes under ``probes/`` are the scripts of the
 trunk-layer experiments in *Clock trunks and reserved tracks*; they are not
 part of the flow.

@@ -511,13 +511,53 @@ signoff/brenta_smi.toml --release --out build/signoff/release`` gave::
 with ``record`` among the passed checks (18 of 18 figures equal to
 ``runs/signoff.csv``).
 
-What is left after r4
+r5: make signoff of ee5d031 on another machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r5 is a new clone of ee5d031, whose flow is r4's, with an empty build folder,
+on a new machine of the same kind (15 cores of an Intel Xeon at 2.0 GHz,
+47 GB), on 12 threads: ``make cts`` and then ``make signoff``. When the flow
+reached the sign-off run, the team's scripts (``make scripts``) and the
+hand-off views (``make handoff``) were started beside it by hand, and the
+``make signoff`` around the sign-off run was stopped, so that the three ran
+side by side rather than one after the other; each of them is the command
+that ``make signoff`` runs.
+
+This machine is slower. Detailed routing took 4,721 s (r4: 2,782 s) and the
+ECO 5,009 s (r4: 2,511 s), with the same markers after every pass as r4:
+24,223, 4,893, 4,202, 194 ... 2 and 0 in the route, and 24,081, 4,848, 3,942,
+208, 40, 6, 2, 2 and 0 in the ECO. The stages from synthesis to the GDS took
+14,739 s (4 h 6 min). The swap stage swapped the same five cells, and the
+stage reports read setup +10.2 ps at SS and hold +7.9 ps at FF, as in r4.
+The hashes of r5's databases are in ``runs/r5_hashes.txt``, the first such
+record, so that a later run can be compared byte for byte; r4's databases
+were not kept, and r5 is compared with r4 by its figures only.
+
+The whole sign-off gave::
+
+   SIGNOFF PASS brenta_smi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+in 37 minutes beside the scripts and the hand-off views, with setup +10.2 ps at SS and
+hold +7.9 ps at FF, 0 router markers, DRC and LVS pass, and 16 recorded
+figures equal to those of ``runs/signoff.csv``, which ``--record`` left
+unchanged. The team's scripts gave r4's results: the rule script 108
+trunk-layer wires and no padding or reserved-track violation, the one failing
+script; the floorplan check, the footprint self-test, the SLVT share (0.40%),
+the skew (65.9, 49.3 and 39.5 ps at SS, TT and FF), the four-state check, the
+scan shift on 16 of 16 chains and the self-tests passed. The hand-off views
+were written and their checks passed (LEF check, and the model check within
+6.0 ps without derates).
+
+What is left after r5
 ~~~~~~~~~~~~~~~~~~~~~
 
-* The trunk rule (*Clock trunks and reserved tracks*): 108 wires. Three
+* The trunk rule (*Clock trunks and reserved tracks*): 108 wires. Four
   attempts missed it. The best, a trunk-first route in pin windows, made 47
-  on the whole block. The cause is the placement of the trunk clock cells
-  side by side, and the next step is to space them in the tree stage.
+  on the whole block. The windows of different trunk nets touch at 2,277
+  pairs of pins, 338 of them within one cell, so spacing the trunk cells in
+  the tree stage, the step planned after r4, cannot part them; routing the
+  nets with touching windows apart takes 4 to 10 routes of the whole die, and
+  the fourth attempt's first round did not converge in 7 passes.
 * The ECO's setup repair is followed by a route of every wire, which moved the
   worst path by 3.1 ps in r2 and 14.9 ps in r3. The swap stage covers what is
   left after that route as long as swaps on the failing paths suffice.

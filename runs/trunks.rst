@@ -259,3 +259,83 @@ neighbours. The next step is to space the trunk-level clock buffers and gates
 in the tree stage, so that each pin gets a window of its own, and to route the
 trunk nets first in the ECO with the held pins disconnected. That changes the
 placement and needs a full run. The flow is unchanged.
+
+Fourth attempt: the pin windows of different nets, and the breaking nets routed again with every other net held
+------------------------------------------------------------------------------------------------------------------
+
+The third attempt ended with a plan to space the trunk clock cells apart in
+the tree stage, so that each pin window stands alone. Before that change was
+made, two probes ran on the routed database of r5 (``5_route.odb``, from the
+flow of r4, *Routing closure runs*).
+
+``runs/probes/trunk_window_joins.py`` builds the 0.9 um windows of the second
+attempt at each of the 1,858 pins of the 340 trunk nets, counts the pairs of
+windows of different nets that touch or lie closer than 0.1 um, and colours
+the nets greedily so that no two nets with touching windows share a round::
+
+   340 trunk nets, 1858 pins
+   2277 pairs of windows of different nets touch, on 340 nets; 338 pairs are two pins of one cell, 483 pairs lie in one row
+       514  BUFx12f.A - BUFx12f.A
+       357  BUFx12f.A - BUFx12f.Y
+       183  ICGx1.CLK - ICGx1.GCLK
+       162  BUFx12f.Y - ICGx1.GCLK
+       158  BUFx12f.A - ICGx1.CLK
+       156  BUFx12f.Y - ICGx1.CLK
+   pin distance in one row (um): median 0.59, 90th percentile 0.69, max 0.97
+   10 rounds of 66, 70, 62, 51, 35, 19, 18, 13, 4, 2 nets
+
+Every trunk net has a window that touches a window of another net. 338 of
+the pairs are the input and the output of one trunk buffer or gate (a
+BUFx12f's A and Y, an ICGx1's CLK and GCLK), which sit on the parent and the
+child net and which no spacing of cells can part. Of the other 1,939 pairs,
+483 lie in one row, where padding would part them, and 1,456 lie in
+neighbouring rows, since a window of 0.9 um spans three rows of 0.27 um.
+Spacing the cells in the tree stage would therefore part at most a fifth of
+the joins, and the plan was dropped before it was built. Windows that touch
+must instead not be open in the same route, which for all 340 trunk nets
+takes 10 routes.
+
+``runs/probes/trunk_held_reroute.py`` tries this for the nets that break the
+rule only, on the routed block, so that the rounds are few and small. Every
+other routed net is held for the route (special wires in place of its wire,
+its own wire detached, its pins disconnected, as in the third attempt), M2 to
+M5 are blocked outside the windows of the nets being routed, and the nets go
+in rounds with no touching windows within a round. A round that leaves
+markers is taken back. On r5's ``5_route.odb`` it found 73 trunk nets with 118
+wires over 1 um below M6, and planned 4 rounds of 35, 22, 11 and 5 nets.
+Holding all 62,389 routed nets, these 73 among them, took 30 s. The first
+round, on 4 threads beside r5's ECO, went:
+
+===========  =======  ===========
+pass         markers  time
+===========  =======  ===========
+1                131  17 min 45 s
+2                 57  22 min 17 s
+3                 56  43 s
+4                 26  32 s
+5                 26  30 s
+6                 17  10 min 59 s
+7                 17  33 s
+===========  =======  ===========
+
+It was stopped in its eighth pass (16 markers), after 56 minutes, when the
+machine's memory ran low beside the ECO (18.9 GB for the probe, 26 GB for the
+ECO). No round was kept, so there is no count of trunk-layer wires after it.
+Two things follow. Passes 1, 2 and 6 visit the whole die although only 35
+nets are routed: together they took 184 processor minutes, against 213 for
+the first pass of r5's whole-block route, so four rounds, with a take-back
+where markers stay, cost several times the ECO's own route. And with every other net fixed, a pin whose window holds no free
+way up keeps its marker, because the wires in the way cannot move; 17 markers
+were left on 35 nets after 7 passes.
+
+The trunk rule stays missed after four attempts, at 108 wires on the final
+database. What limits it is the router: it has no layer range for one net,
+and each of its routes visits the whole die, so parting the pin windows by
+routes costs 4 to 10 routes. Ways that remain, none of them tried:
+
+* a via stack from each trunk pin to M6, drawn before routing as the net's
+  own fixed pin access, so that the trunk nets route in one pass with M2 to
+  M5 blocked everywhere;
+* the rounds of the first probe merged by cutting windows of different nets
+  apart where their pins allow it, and only pins closer than the cut kept
+  apart by rounds, with the cost measured on 12 threads.

@@ -82,3 +82,18 @@ if dx_list:
     dx_list.sort()
     print("pin distance in one row (um): median %.2f, 90th percentile %.2f, max %.2f"
           % (dx_list[len(dx_list) // 2], dx_list[int(len(dx_list) * 0.9)], dx_list[-1]))
+
+# Rounds: a greedy colouring of the nets, so that no two nets with touching windows share a round
+conflicts = collections.defaultdict(set)
+for i, j in pairs:
+    conflicts[pins[i][0]].add(pins[j][0])
+    conflicts[pins[j][0]].add(pins[i][0])
+rounds = []
+for name in sorted(trunk_names, key=lambda n: (-len(conflicts[n]), n)):
+    for members in rounds:
+        if not conflicts[name] & members:
+            members.add(name)
+            break
+    else:
+        rounds.append({name})
+print(f"{len(rounds)} rounds of {', '.join(str(len(r)) for r in rounds)} nets")

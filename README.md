@@ -9,15 +9,15 @@ through the same banks, and the descriptors are written over APB on their own
 clock. The block is flat (`brenta_smi`), in ASAP7, at 850 MHz (1.176 ns) at
 the SS corner, with eight `fakeram_256x64` macros and about 51,000 cells.
 
-**Not signed off: SIGNOFF PASS at run r4b, with the trunk-layer rule
-missed.** The frozen RTL is routed to GDS with zero router markers, and the
+**Not signed off: SIGNOFF PASS at runs r4b and r5, with the trunk-layer
+rule missed.** The frozen RTL is routed to GDS with zero router markers, and the
 whole sign-off (`signoff run signoff/brenta_smi.toml --record`) gives
 SIGNOFF PASS with 28 checks passed, in both modes at SS, TT and FF. `make
 signoff` from an empty build folder (run r4) rebuilds the same databases
-byte for byte. One of the team's own rules is not met: the manufacturability
+byte for byte, and on another machine (run r5) gives the same figures. One of the team's own rules is not met: the manufacturability
 script finds 108 clock-trunk wires on M2 to M5, where the trunks must route
 on M6 and M7 only. It stands in the pending list of sign-off
-(`signoff/pending`) with its figure and cause, after three attempts, and
+(`signoff/pending`) with its figure and cause, after four attempts, and
 every other team script passes. The design counts as signed off only when
 the sign-off passes and every one of the team's scripts passes too, so it is
 not signed off yet.
@@ -49,27 +49,38 @@ input of the flow. `make signoff` there (r4b) rebuilt nothing, and ran the
 sign-off, the team's scripts and the hand-off views again. Each run ends
 with an error from the rule script alone.
 
+Run r5 is `make signoff` of ee5d031, whose flow is r4's, in a new clone with
+an empty build folder on another machine of the same kind, on 12 threads,
+with the sign-off run, the team's scripts and the hand-off views started side
+by side instead of one after the other. That machine is slower: the stages to
+the GDS took 4 h 6 min (detailed routing 4,721 s, the ECO 5,009 s), and the
+sign-off run 37 min. Every router pass left r4's markers, the swap stage made
+r4's five swaps, and the sign-off (SIGNOFF PASS, 28 passed), the scripts and
+the hand-off checks gave r4's figures; `--record` left `runs/signoff.csv`
+unchanged. The table below names r5. The hashes of r5's databases are in
+`runs/r5_hashes.txt`, for comparing later runs byte for byte.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| words per cycle, unit stride | 6.0 | 6.000 | r4b sign-off, bench `test=workload` |
-| words per cycle, random indirect | 3.5 or more | 5.09 | r4b sign-off, bench `test=workload` |
-| read latency | 6 cycles or fewer | 5 | r4b sign-off, bench `test=workload` |
-| cells at synthesis | about 50,000 | 51,099 | r4, `1_synth` |
-| setup, func and shift, SS / TT / FF | 0 or better | +10.2 / +181.0 / +250.7 ps (func) | r4b sign-off |
-| hold, func and shift, SS / TT / FF | 0 or better | +18.0 / +12.8 / +7.9 ps | r4b sign-off |
-| clk_core skew, registers and macro clocks | 80 ps | 55.5 ps (sign-off); 65.9 / 49.3 / 39.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r4b |
-| scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains, four-state check pass | r4b, `make scripts` |
-| clock slew | 60 ps | 41.4 ps | r4b sign-off |
-| router markers, DRC, LVS | none | 0 router markers; DRC and LVS pass | r4b sign-off |
-| static IR drop on VDD | 3% | 1.181% (8.3 mV) | r4b sign-off |
-| power at the workload, TT | reported | 33.2 mW | r4b sign-off |
-| die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r4b sign-off |
-| SLVT share of cells | 25% or less | 0.40% of 62,697 cells | r4b, `scripts/slvt_share.py` |
-| manufacturability rules | 0 violations | **108** trunk-layer wires, no padding or reserved-track violation | r4b, `scripts/check_rules.py` |
-| mutants caught | 26 of 30, 14 of 20 | 100% (30 of 30) and 100% of control mutants (20 of 20) | r4b sign-off (28 of 30 at r3c, before the *Age order cases*) |
-| coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r4b sign-off |
-| hand-off views | abstract and models checked | abstract matches the database (pins, keep-out, 1,045 reserved tracks open); models within 6 ps of flat timing without derates (hold at the outputs not modelled); both self-tests fail as they must | r4b, `make handoff` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | r4b |
+| words per cycle, unit stride | 6.0 | 6.000 | r5 sign-off, bench `test=workload` |
+| words per cycle, random indirect | 3.5 or more | 5.09 | r5 sign-off, bench `test=workload` |
+| read latency | 6 cycles or fewer | 5 | r5 sign-off, bench `test=workload` |
+| cells at synthesis | about 50,000 | 51,099 | r5, `1_synth` |
+| setup, func and shift, SS / TT / FF | 0 or better | +10.2 / +181.0 / +250.7 ps (func) | r5 sign-off |
+| hold, func and shift, SS / TT / FF | 0 or better | +18.0 / +12.8 / +7.9 ps | r5 sign-off |
+| clk_core skew, registers and macro clocks | 80 ps | 55.5 ps (sign-off); 65.9 / 49.3 / 39.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r5 |
+| scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains, four-state check pass | r5, `make scripts` |
+| clock slew | 60 ps | 41.4 ps | r5 sign-off |
+| router markers, DRC, LVS | none | 0 router markers; DRC and LVS pass | r5 sign-off |
+| static IR drop on VDD | 3% | 1.181% (8.3 mV) | r5 sign-off |
+| power at the workload, TT | reported | 33.2 mW | r5 sign-off |
+| die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r5 sign-off |
+| SLVT share of cells | 25% or less | 0.40% of 62,697 cells | r5, `scripts/slvt_share.py` |
+| manufacturability rules | 0 violations | **108** trunk-layer wires, no padding or reserved-track violation | r5, `scripts/check_rules.py` |
+| mutants caught | 26 of 30, 14 of 20 | 100% (30 of 30) and 100% of control mutants (20 of 20) | r5 sign-off (28 of 30 at r3c, before the *Age order cases*) |
+| coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r5 sign-off |
+| hand-off views | abstract and models checked | abstract matches the database (pins, keep-out, 1,045 reserved tracks open); models within 6 ps of flat timing without derates (hold at the outputs not modelled); both self-tests fail as they must | r5, `make handoff` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | r5 |
 
 ## Release 1.2
 
@@ -120,7 +131,7 @@ commit message.
 | `make test-crossing` | the crossing testbench alone: every set of synchronized signals one edge late, against resets of either domain (about one minute) |
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow` (`eco` ends with the swap stage's `5_vt.odb`); `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
-| `make signoff` | rebuild to GDS through the ECO stage and the threshold-voltage swap stage, run the whole sign-off and the team's own scripts, and write the hand-off views (3 h 11 min on 12 threads in r4; the ECO's session peaked at 26.7 GB) |
+| `make signoff` | rebuild to GDS through the ECO stage and the threshold-voltage swap stage, run the whole sign-off and the team's own scripts, and write the hand-off views (3 h 11 min on 12 threads in r4; about 5 h in r5, on a slower machine with the last three parts side by side; the ECO's session peaked at 26.7 GB) |
 | `make handoff` | write the hand-off views from `build/flow/6_final.odb` into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*) |
 
 The project needs the installed `signoff` command, which is the project's
@@ -144,18 +155,20 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Open items and known weaknesses
 
-- The trunk layers are not held. On r4 the rule script found 108
+- The trunk layers are not held. On r4 and r5 the rule script found 108
   trunk-layer wires on 65 of 340 trunk nets (121 on r2, 281 on the trial
   netlist). Most of them are detours of the detailed router at trunk pins,
   1 to 7 um on M2 to M5, and the longest (up to 22.3 um) lie on global-route
-  guides below M6 on 7 nets. Routed alone on the block the trunk nets still
-  make 108 such wires, and the router has no per-net layer limit. Probes that
-  route the trunk nets first, with M2 to M5 blocked outside windows at their
-  pins, left 47 to 49 such wires on the trunk nets alone, and blocking the
-  detours that remained, round by round, brought that to 33 and then 29.
-  Windows join where trunk clock cells stand side by side, so the next step is
-  to space those cells in the tree stage (*Clock trunks and reserved tracks*).
-  The flow is unchanged.
+  guides below M6 on 7 nets. The router has no per-net layer limit, and four
+  attempts missed the rule (*Clock trunks and reserved tracks*): the layer
+  range (108), the trunk nets routed first in pin windows on M2 to M5 (47 on
+  the whole block), those windows cut apart and the detours blocked round by
+  round (29 on the trunk nets alone), and the breaking nets routed again with
+  every other net held, which did not converge in its first round (17 markers
+  left after 7 passes). The windows of different trunk nets touch at 2,277
+  pairs of pins, 338 of them the input and output of one cell, so spacing the
+  cells cannot part them, and routing touching nets apart takes 4 to 10
+  routes of the whole die. The flow is unchanged.
 - The last setup misses are repaired after the ECO's route by SLVT swaps
   (five cells in r3c), because the ECO's setup repair is followed by a route
   of every wire that moved its worst path by 3.1 ps in r2 and 14.9 ps in r3.
