@@ -546,7 +546,14 @@ script; the floorplan check, the footprint self-test, the SLVT share (0.40%),
 the skew (65.9, 49.3 and 39.5 ps at SS, TT and FF), the four-state check, the
 scan shift on 16 of 16 chains and the self-tests passed. The hand-off views
 were written and their checks passed (LEF check, and the model check within
-6.0 ps without derates).
+6.0 ps without derates). On the same database, with the sign-off command at
+version 1.6d, ``signoff run signoff/brenta_smi.toml --release --out
+build/signoff/release`` gave::
+
+   SIGNOFF PASS brenta_smi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` among the passed checks (18 of 18 figures equal to
+``runs/signoff.csv``).
 
 What is left after r5
 ~~~~~~~~~~~~~~~~~~~~~

@@ -88,7 +88,8 @@ Release 1.2 is the database of release 1.1, rebuilt byte for byte by run r4
 from an empty build folder, with the sign-off run again at 4f167cd (r4b). On
 r4b's database, `signoff run signoff/brenta_smi.toml --release` (with its own
 `--out`) gave SIGNOFF PASS with 29 checks passed, the recorded figures of
-`runs/signoff.csv` among them. It is not signed off, because the team's
+`runs/signoff.csv` among them, and on r5's database, with the sign-off
+command at version 1.6d, it gave the same verdict (29 passed). It is not signed off, because the team's
 trunk-layer rule is missed (108 wires, see below). That rule is not judged by
 the sign-off command, and it stays in the pending list. You should know that
 some clock-trunk wires run on M2 to M5 near their pins. `make signoff`
