@@ -287,11 +287,14 @@ the nets greedily so that no two nets with touching windows share a round::
 Every trunk net has a window that touches a window of another net. 338 of
 the pairs are the input and the output of one trunk buffer or gate (a
 BUFx12f's A and Y, an ICGx1's CLK and GCLK), which sit on the parent and the
-child net and which no spacing of cells can part. Of the other 1,939 pairs,
-483 lie in one row, where padding would part them, and 1,456 lie in
-neighbouring rows, since a window of 0.9 um spans three rows of 0.27 um.
-Spacing the cells in the tree stage would therefore part at most a fifth of
-the joins, and the plan was dropped before it was built. Windows that touch
+child net and which no spacing of cells can part. The probe counts a pair as
+in one row when its two cells stand at the same height, so its 483 pairs in
+one row include those 338, and its one-row pin distances include them too.
+Of the 1,939 pairs between two cells, 145 lie in one row, where padding would
+part them, and 1,794 lie in different rows, since a window of 0.9 um spans
+three rows of 0.27 um. Spacing the cells in the tree stage would therefore
+part at most 145 of the 2,277 joins, and the plan was dropped before it was
+built. Windows that touch
 must instead not be open in the same route, which for all 340 trunk nets
 takes 10 routes.
 

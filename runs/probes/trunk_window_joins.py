@@ -2,9 +2,12 @@
 #
 # Not part of the flow. Reads a placed or routed database (argument 1) and the flow's trunk net
 # definition, builds the pin windows of runs/probes/trunk_windows.py (each pin grown by 0.35 um a
-# side, at most 0.9 um an axis) for every pin on a trunk net, and counts the pairs of windows of
-# different nets that touch or lie closer than 0.1 um, by the pair of cell masters, with the
-# horizontal and vertical distance between the two pins. Environment: ROOT.
+# side, at most 0.9 um an axis) for every cell pin on a trunk net (port pins are left out), and
+# counts the pairs of windows of different nets that touch or lie closer than 0.1 um, by the pair of
+# cell masters. It also counts the pairs within one cell and the pairs whose cells stand at the same
+# height (these include the pairs within one cell), gives the horizontal distance between the pins
+# of the latter, and colours the nets greedily into rounds without touching windows.
+# Environment: ROOT.
 
 import collections
 import os
