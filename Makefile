@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/brenta_smi.toml
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: test test-function test-flow test-early test-scripts test-crossing model synth floorplan place cts route eco finish handoff signoff scripts clean
+.PHONY: test test-function test-flow test-early test-scripts test-crossing model synth floorplan place cts route eco finish trunk_eco handoff signoff signoff-eco scripts clean
 
 # CI entry point: the testbench and the flow side by side, then the crossing sweep and the checks on the placement
 test:
@@ -61,6 +61,7 @@ finish:
 	$(MAKE) -C flow finish
 
 # Write the hand-off views from the final database into build/handoff, with their checks
+# (FINAL=8_final writes them from the trunk ECO's database)
 handoff:
 	$(MAKE) -C flow handoff
 
@@ -72,8 +73,23 @@ signoff: finish
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
+# Run the metal-only trunk ECO on the final database (flow/trunk_eco.py): every clock-trunk wire on M6
+# and M7, cells, pins and ports unchanged. Its own sign-off, the scripts and the hand-off views on
+# its database follow in signoff-eco. Not yet part of make signoff: the ECO's last route has not
+# converged (README, open items).
+ECO_CONFIG := signoff/brenta_smi_eco.toml
+trunk_eco:
+	$(MAKE) -C flow trunk_eco
+
+signoff-eco: trunk_eco
+	@status=0; \
+	signoff run $(ECO_CONFIG) --record --out build/signoff/brenta_smi_eco || status=1; \
+	$(MAKE) scripts FINAL_DB=build/flow/8_final.odb || status=1; \
+	$(MAKE) handoff FINAL=8_final || status=1; \
+	exit $$status
+
 # Run the team's own checks on the final database, all of them, and fail if any failed
-FINAL_DB := build/flow/6_final.odb
+FINAL_DB ?= build/flow/6_final.odb
 FINAL_NETLIST := $(FINAL_DB:.odb=.v)
 scripts:
 	@failed=""; \

@@ -24,9 +24,14 @@ the same figures.
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final database
+``make handoff`` writes every view from the final database of release 1.2
 (``build/flow/6_final.odb`` and ``6_final.gds``) into ``build/handoff/`` and
-then runs the checks on them. It takes about 15 minutes on four threads.
+then runs the checks on them. It takes about 15 minutes on four threads. Every
+view in the table below comes from that database. ``make handoff
+FINAL=8_final`` writes the same views from the database of the metal-only
+trunk ECO (``8_final.odb``, ``8_final.gds``), which would be release 1.3; that
+ECO has not yet produced a final database (see the README), so no view of it
+exists.
 
 ====================================  ==============================================================
 file                                  contents and use
@@ -132,6 +137,13 @@ port            edge   clock               note
 ``pclk``        west   10 ns               asynchronous to ``clk_core``
 ``presetn``     west   pclk                next to ``pclk``
 ==============  =====  ==================  ==========================================
+
+``pclk`` is on M4 at the west edge (at 32.1 um), not on a trunk layer, so a
+tile route of ``pclk`` must come down to M4 at the block edge. Inside the
+block, the trunk of ``pclk`` climbs from that pin to M6 through a via stack
+whose wires below M6 are each shorter than 1 um. Moving
+the pin to M6 would change a pin, which the metal-only ECO of release 1.3
+does not do.
 
 The block contains its whole clock tree from each clock pin. The two clocks
 have no phase relation, and the block's constraints treat them as

@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/objects/stamps
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -python -no_splash -exit
 
-.PHONY: all platform synth floorplan ci place cts grt route eco finish handoff clean FORCE
+.PHONY: all platform synth floorplan ci place cts grt route eco finish trunk_eco handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -204,16 +204,37 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 
 finish: $(BUILD)/6_final.gds
 
+# Metal-only ECO on the final database: every clock-trunk wire on M6 and M7 (release 1.3)
+$(STAMPS)/trunk_eco: FORCE
+	$(call stamp,$(FLOW)/trunk_eco.py $(FLOW)/trunks.tcl,$(DROUTE_END_ITER))
+
+$(BUILD)/8_final.odb: $(BUILD)/6_final.odb $(STAMPS)/trunk_eco
+	$(call run,8_1_stacks,$(ODB_PYTHON) $(FLOW)/trunk_eco.py stacks)
+	$(call run,8_1_tops,$(ODB_PYTHON) $(FLOW)/trunk_eco.py tops)
+	$(call run,8_1_signals,$(ODB_PYTHON) $(FLOW)/trunk_eco.py signals)
+
+$(BUILD)/8_final.spef: $(BUILD)/8_final.odb $(STAMPS)/extract
+	$(call run,8_2_extract,STAGE_DB=$< SPEF=$@ $(OPENROAD) $(FLOW)/extract.tcl)
+	$(call modes,8_2_trunks,$<,SPEF=$@)
+
+$(BUILD)/8_final.gds: $(BUILD)/8_final.odb
+	$(call run,8_3_gds,$(PYTHON) $(FLOW)/gds.py $(PLATFORM_OUT)/platform.tcl $(BUILD)/8_final.def $@)
+
+trunk_eco: $(BUILD)/8_final.gds $(BUILD)/8_final.spef
+
 # Hand-off views
 # Every view is written again from the final database on each call. The database is no prerequisite,
-# because make would otherwise rebuild the whole flow behind it.
+# because make would otherwise rebuild the whole flow behind it. The final database is release 1.2's
+# (6_final); FINAL=8_final writes the views of the trunk ECO's database.
+FINAL ?= 6_final
+FINAL_DB := $(BUILD)/$(FINAL).odb
 HANDOFF ?= $(ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 MODEL_CHECK_DIR := $(HANDOFF_WORK)/model_check
-export HANDOFF MODEL_CHECK_DIR KEEPOUT_FRACTION
+export HANDOFF MODEL_CHECK_DIR KEEPOUT_FRACTION FINAL_DB
 
 handoff:
-	@for file in $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/scan_chains.txt $(PLATFORM_OUT)/platform.tcl; do \
+	@for file in $(FINAL_DB) $(BUILD)/$(FINAL).gds $(BUILD)/scan_chains.txt $(PLATFORM_OUT)/platform.tcl; do \
 	  test -f $$file || { echo "handoff: no $$file, run make finish first"; exit 1; }; done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK) $(MODEL_CHECK_DIR)
 	@# The model sessions read the functional constraints without set_driving_cell, which write_timing_model would add to every arc.
@@ -221,20 +242,20 @@ handoff:
 	$(call run,7_1_model_SS,CORNER=SS CORNERS=SS SDC_FILES=$(HANDOFF_WORK)/func_model.sdc $(OPENROAD) $(FLOW)/timing_model.tcl)
 	$(call run,7_1_model_FF,CORNER=FF CORNERS=FF SDC_FILES=$(HANDOFF_WORK)/func_model.sdc $(OPENROAD) $(FLOW)/timing_model.tcl)
 	$(call run,7_2_abstract,$(OPENROAD) $(FLOW)/abstract.tcl && $(ODB_PYTHON) $(FLOW)/abstract.py \
-	  $(HANDOFF_WORK)/$(DESIGN)_shapes.lef $(BUILD)/6_final.odb $(PLATFORM_OUT)/platform.tcl $(HANDOFF)/$(DESIGN).lef)
+	  $(HANDOFF_WORK)/$(DESIGN)_shapes.lef $(FINAL_DB) $(PLATFORM_OUT)/platform.tcl $(HANDOFF)/$(DESIGN).lef)
 	$(call run,7_3_netlist,$(OPENROAD) $(FLOW)/netlist.tcl)
 	$(call run,7_4_sdc_func,MODE=func CORNERS=SS SDC_FILES=$(ROOT)/constraints/func.sdc $(OPENROAD) $(FLOW)/constraints.tcl)
 	$(call run,7_4_sdc_shift,MODE=shift CORNERS=SS SDC_FILES=$(ROOT)/constraints/shift.sdc $(OPENROAD) $(FLOW)/constraints.tcl)
-	@cp $(BUILD)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	@cp $(BUILD)/$(FINAL).gds $(HANDOFF)/$(DESIGN).gds
 	@cp $(BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
 	@cp $(ROOT)/scripts/check_rules.py $(HANDOFF)/check_rules.py
 	@# The rule report records the block's state and does not stop the hand-off, but a run that leaves no report does.
-	$(call run,7_5_rules,cd $(ROOT) && { $(ODB_PYTHON) scripts/check_rules.py $(BUILD)/6_final.odb $(HANDOFF)/rules.txt || true; } && \
+	$(call run,7_5_rules,cd $(ROOT) && { $(ODB_PYTHON) scripts/check_rules.py $(FINAL_DB) $(HANDOFF)/rules.txt || true; } && \
 	  grep -q "^reserved_tracks	" $(HANDOFF)/rules.txt)
 	@grep -h "^RULES" $(LOGS)/7_5_rules.log
-	$(call run,7_6_lef_check,cd $(ROOT) && $(ODB_PYTHON) scripts/check_lef.py $(HANDOFF)/$(DESIGN).lef $(BUILD)/6_final.odb $(PLATFORM_OUT)/platform.tcl)
+	$(call run,7_6_lef_check,cd $(ROOT) && $(ODB_PYTHON) scripts/check_lef.py $(HANDOFF)/$(DESIGN).lef $(FINAL_DB) $(PLATFORM_OUT)/platform.tcl)
 	@grep "^lef: \|^FAIL \|^LEF CHECK" $(LOGS)/7_6_lef_check.log > $(HANDOFF)/lef_check.txt; tail -n 1 $(HANDOFF)/lef_check.txt
-	$(call run,7_7_lef_check_fails,cd $(ROOT) && tests/check_lef_fails.sh $(HANDOFF)/$(DESIGN).lef $(BUILD)/6_final.odb)
+	$(call run,7_7_lef_check_fails,cd $(ROOT) && tests/check_lef_fails.sh $(HANDOFF)/$(DESIGN).lef $(FINAL_DB))
 	$(call run,7_8_tile,$(PYTHON) $(ROOT)/scripts/compare_models.py tile $(HANDOFF)/$(DESIGN).v $(MODEL_CHECK_DIR)/tile.v)
 	$(call run,7_8_flat_SS,CORNER=SS CORNERS=SS SDC_FILES=$(ROOT)/constraints/func.sdc $(OPENROAD) $(ROOT)/scripts/model_flat.tcl)
 	$(call run,7_8_flat_FF,CORNER=FF CORNERS=FF SDC_FILES=$(ROOT)/constraints/func.sdc $(OPENROAD) $(ROOT)/scripts/model_flat.tcl)

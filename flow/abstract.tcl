@@ -1,6 +1,6 @@
 # Brenta-SMI abstract
 
-read_db $::env(BUILD)/6_final.odb
+read_db $::env(FINAL_DB)
 
 # Drop the floorplan's routing obstructions
 # They keep the block's own router off the keep-out and the reserved tracks. Left in, they would close in

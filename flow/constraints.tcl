@@ -2,7 +2,7 @@
 
 source $::env(ROOT)/flow/setup.tcl
 set mode $::env(MODE)
-read_db $::env(BUILD)/6_final.odb
+read_db $::env(FINAL_DB)
 read_spef $::env(HANDOFF)/$::env(DESIGN)_SS.spef
 
 # Resolve the mode's constraints on the routed block

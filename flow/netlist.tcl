@@ -1,6 +1,6 @@
 # Brenta-SMI hand-off netlists
 
-read_db $::env(BUILD)/6_final.odb
+read_db $::env(FINAL_DB)
 
 # Write the logic alone, then every cell with its supplies
 set physical {}

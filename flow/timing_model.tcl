@@ -3,7 +3,7 @@
 source $::env(ROOT)/flow/setup.tcl
 set corner $::env(CORNER)
 set out $::env(HANDOFF)
-read_db $::env(BUILD)/6_final.odb
+read_db $::env(FINAL_DB)
 
 # Extract the routed wires
 # The timer sees the extracted parasitics only once the SPEF is read back.

@@ -36,4 +36,7 @@ wrote again unchanged (*Routing closure runs*). ``r5_hashes.txt`` holds the
 sha256 of r5's databases, written by the command that its header names, for
 comparing a later run byte for byte. The probes under ``probes/`` are the scripts of the
 trunk-layer experiments in *Clock trunks and reserved tracks*; they are not
-part of the flow.
+part of the flow. The fifth of those experiments became the flow stage
+``flow/trunk_eco.py`` (``make trunk_eco``), whose run r6 has a row in the
+table; its pictures are in ``doc/images/trunks_rob0_r5.png`` and
+``trunks_rob0_eco.png``.

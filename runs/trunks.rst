@@ -342,3 +342,134 @@ routes costs 4 to 10 routes. Ways that remain, none of them tried:
 * the rounds of the first probe merged by cutting windows of different nets
   apart where their pins allow it, and only pins closer than the cut kept
   apart by rounds, with the cost measured on 12 threads.
+
+Fifth attempt: a via stack of its own at every trunk pin, and the trunks joined on M6 and M7 alone
+---------------------------------------------------------------------------------------------------
+
+The four attempts before this one let the detailed router reach the trunk
+pins through M2 to M5 in one route with every trunk net, so the pin windows of
+neighbouring nets joined into corridors. This attempt gives every trunk pin its
+own access to M6 before any trunk wire is drawn, as a net of its own, so that
+no two trunk pins share a route below M6, and then joins the stack tops with
+the routing layers set to M6 and M7, where the router cannot leave them. It is
+a metal-only ECO on release 1.2's final database: no cell, pin or port
+changes.
+
+The construction, in three router sessions:
+
+* **Stacks.** On a scratch copy of the block, with every regular net that is
+  not a trunk net removed, each of the 1,859 trunk pins (every instance pin of
+  the 340 trunk nets, and the ``pclk`` port on M4; the ``clk_core`` port is on
+  M7 and needs none) is moved onto a stack net of its own. The stack net's
+  other pin is a port with an M6 box, the landing: 0.4 um long on a kept M6
+  track within the pin's height or one M6 pitch around it, centred on the pin
+  and moved by up to 0.4 um only where the track is taken. Landings on one
+  track keep 0.1 um apart. The stack nets are routed on M2 to M6, so the
+  router draws each via stack and its jogs with its own design rules.
+* **Tops.** On a new scratch copy, each trunk net's pins are replaced by ports
+  made of the M6 shapes of its stacks, and the trunk nets are routed with the
+  routing layers set to M6 and M7, so that no wire of this route can lie
+  below M6.
+* **Signals.** On release 1.2's database, each trunk net's wire is replaced
+  by its stack wires and its top wire. Every signal net with a shape within
+  two pitches of its layer of a new trunk shape is taken off and routed again
+  on its own global routes, with every other net held as special wires and
+  its pins disconnected (the workaround of the third attempt).
+
+Each step is a session of its own, since the router keeps its design from one
+call to the next within a session and did not find the ports made after its
+first call (``DRT-0104 Terminal trunk_top_1 not found``). The wires go from
+one session to the next as their encoding steps in a file (paths, points,
+vias and the router's patch rectangles); on 7,342 routed nets of release 1.2
+the wires made again from their steps had the same shapes and patches, and
+the shape comparison that the stage uses found a wire with its patch dropped,
+and one with a point moved by 36 nm, different
+(``runs/probes/trunk_roundtrip.py``).
+
+Two candidates ran on the trunk nets alone (``runs/probes/trunk_stacks.py``
+and ``runs/probes/trunk_tops.py``, then the first two steps of the flow stage
+``flow/trunk_eco.py``):
+
+====================================  ================================  ========================================  =================
+candidate                             stack route markers               top route markers                         trunk-layer wires
+====================================  ================================  ========================================  =================
+A: landings kept a layer spacing      38, 3, 3, 2, 2, 0 (8 threads,     336, 12, 7, 6, 6, then 1 for 11           0
+from the supply's M6 shapes           929 s)                            passes (stopped at the probe's limit)
+B: landings kept 0.3 um from the      37, 3, 3, 2, 2, 0 (12 threads,    359, 14, 9, 6, 6, then 1 for 11           0
+supply's M6 shapes on their track     711 s)                            passes, 0 at the 17th (12 threads,
+and the tracks beside it                                                761 s)
+====================================  ================================  ========================================  =================
+
+The trunk-layer wires are the rule script's count (``scripts/check_rules.py``)
+on the trunk nets alone, which also found no padding and no reserved-track
+violation. In candidate A no stack shape reached more than 0.53 um beyond
+the box of its pin (median 0.20 um). The one marker that A left was an M6
+spacing marker between ``clknet_4_8__leaf_clk_core_regs`` and ``VDD``: the
+stack top lay one track below an M6 pad of the supply's M5 to M8 via stack,
+which is 54 nm tall and so stands 21 nm from a wire on the next track, and the
+top's join ran east along that track past the pad to its M7 via. Candidate B
+keeps each landing 0.3 um from any supply shape on its track or the tracks
+beside it, which leaves at least four M7 tracks for the join's via on either
+side, and its top route ended with no marker.
+
+Two first runs of the flow stage failed and were changed before B. With the
+other nets hidden (wire detached, pins disconnected) instead of removed, the
+stack route went 78, 46, 30, 29, 29 and 27 markers (stopped), 27 of the 29
+of its fifth pass min-area markers on the M7 port pins of DMA and read-port
+nets whose wires were hidden, and the stage now works on a scratch
+copy with the other nets removed. A port left without a net crashes the
+router (signal 11 in ``TopLayerBTermHandler::processBTermsAboveTopLayer``), so
+the ``pclk`` port stays on a net of its own during the top route.
+
+.. image:: ../doc/images/trunks_rob0_r5.png
+   :width: 45%
+.. image:: ../doc/images/trunks_rob0_eco.png
+   :width: 45%
+
+The pictures show the twelve entry gates of ``g_read[0].u_rob`` (grey, other
+cells hatched) with every trunk wire in a window 1 um around them, in release
+1.2 (left, r5's final database) and on the trunk nets alone of candidate B
+(right, ``8_trunks_alone.odb``): M2 dark blue, M3 green, M4 orange, M5 red,
+M6 purple, M7 light blue, pins grey (``runs/probes/trunk_picture.py``). In
+release 1.2 the gates' nets run on M3 to M5 between the gates; after the ECO
+each pin has a short stack (the orange and red stubs) and every join is on M6
+and M7.
+
+The whole block (run r6: the clone of r5 with the stage added, ``make
+trunk_eco`` on 12 threads, so on r5's ``6_final.odb``, whose hashes are in
+``r5_hashes.txt``). The signal step put each trunk net's new wire in place
+(0 trunk-layer wires over 1 um), found 6,960 signal nets with a shape within
+two pitches of a new trunk shape (on the layer of the shape, with the cut
+layers at the pitch of the layer below) and held the other 55,714 routed
+nets, the trunk nets among them. The two pitches are there because the router
+does not check two held shapes against each other, so every signal shape near
+enough to a new trunk shape to break a spacing, end-of-line or cut rule must
+be routed again. The route of the 6,960 nets went 26,463, 9,893, 8,536, 2,780, 1,781, 1,559 and 1,481 markers in its first seven passes (2 h 10 min on 12 threads), and it was stopped. In the sixth
+pass, 1,559 markers lay on 633 nets: end-of-line keep-out (630) and shorts
+(552) on M2 to M4 for the most part, between two signal nets or a signal net
+and an instance pin; 11 were shorts with a trunk net. 1,178 of them (76%)
+lay in one spot of about 6 um by 14 um east of the keep-out at the south
+edge (x 29.7 to 39.0 um, y 0.4 to 16.7 um, most within x 33 to 37 and y 3 to
+9 um), among the DMA request nets and the leaf clock nets of
+``u_dma/g_request[1]`` (``u_dma/net5154`` is in 82 markers there). The
+markers elsewhere, 381, were spread over the die. For comparison, the
+release's own ECO route of every signal net went 24,081, 4,848, 3,942,
+208 ... 0 in 9 passes in r5.
+
+========================================  ======================  ===================================
+trunk-layer wires (rule script)           release 1.2             fifth attempt (r6)
+========================================  ======================  ===================================
+trunk nets alone                          108 (r2's database,     0 (stacks and tops, 0 markers)
+                                          second attempt)
+whole block                               108 on 65 nets (r5)     no final database (signal route
+                                                                  not converged)
+========================================  ======================  ===================================
+
+What is left: the signal route, and in it first the spot at the DMA
+request gates, whose trunk stacks and tops were not looked at before the
+route. Routing every signal net again with only the
+trunk nets held is the release ECO's own method, which converged, but it moves
+setup by up to 15 ps (*Routing closure runs*) and the ECO may not change a
+cell, so the timing would have to be held by metal; a tighter clearance
+reroutes fewer nets but relies on the router's spacing being the largest rule
+distance. The trunk nets alone are done and need not change.

@@ -6,7 +6,7 @@ set work $::env(MODEL_CHECK_DIR)
 
 # Time the routed block with the hand-off parasitics and its own constraints
 # The constraints come last, because the port budgets pick their reference register by its clock arrival.
-read_db $::env(BUILD)/6_final.odb
+read_db $::env(FINAL_DB)
 read_spef $::env(HANDOFF)/$::env(DESIGN)_$corner.spef
 set ::clock_tree_built 1
 read_constraints

@@ -1,0 +1,612 @@
+# Brenta-SMI metal-only ECO: every clock-trunk wire on M6 and M7
+#
+# Runs on the final database of release 1.2 and changes wires and vias only: no cell is added,
+# removed, resized, swapped or moved, and no pin or port changes. The detailed router has no layer
+# range for one net, and routed with the other nets it joins nearby trunk pins on M2 to M5
+# (*Clock trunks and reserved tracks*), so the trunk nets are routed again on their own, in three
+# steps, each an OpenROAD session of its own (the router keeps its design between two calls in one
+# session and does not see ports made after the first):
+#   stacks: on a scratch copy with every other regular net removed, each trunk pin is moved onto a
+#      stack net of its own whose other pin is a port with an M6 box straight above the pin (a landing
+#      on a kept M6 track inside the pin's height, clear of other landings, the supply shapes and the
+#      reserved-track obstructions), and the stack nets are routed from M2 to M6, so the router draws
+#      each pin's via stack and its short jogs itself. The stack wires go to BUILD/objects/8_stacks.json.
+#   tops: on a new scratch copy, each trunk net gets the M6 shapes of its stacks as ports in place of its
+#      pins, and is routed with the routing layers set to M6 and M7, so that none of its wires can lie
+#      below M6. The top wires go to BUILD/objects/8_tops.json, and the trunk nets alone, put together,
+#      to BUILD/8_trunks_alone.odb.
+#   signals: on release 1.2's database, each trunk net's wire is replaced by its stack and top wires,
+#      every signal net with a shape within CLEAR_PITCHES pitches of a new trunk shape is taken off and
+#      routed again on its own global routes, with every other net held in place (special wires, pins
+#      disconnected, as the router would otherwise crash in dbITerm::setAccessPoint), and the final
+#      views are written.
+# A step fails on any marker of its route, on a held net whose shapes changed, or on a trunk wire below
+# M6 longer than the rule's 1 um pin allowance.
+#
+#   openroad -python -no_splash -exit flow/trunk_eco.py stacks|tops|signals
+# Reads BUILD/6_final.odb; writes BUILD/8_final.odb, .def, .v and _pg.v, the marker reports of the
+# routes and BUILD/reports/8_trunks_<step>.txt. Environment: ROOT, BUILD, NUM_THREADS, DROUTE_END_ITER.
+
+import json
+import os
+import re
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+STEP = sys.argv[1]
+BUILD = os.environ["BUILD"]
+ROOT = os.environ["ROOT"]
+PASSES = int(os.environ.get("DROUTE_END_ITER", "64"))
+TRUNK_LAYERS = ("M6", "M7")
+PIN_ACCESS_UM = 1.0
+# A landing is an M6 box over the pin; two landings on one track keep this gap
+LANDING_UM = 0.4
+LANDING_GAP_UM = 0.1
+# A landing keeps this gap from the supply's M6 shapes on its track and the tracks beside it. With the
+# layer's spacing alone, the trunk-only route of the probe (runs/probes/trunk_tops.py) kept one marker:
+# a stack top one track below an M6 pad of the supply's M5-M8 via stack (54 nm tall, 21 nm from the
+# track's wire) left its join no way to M7 but past the pad. 0.3 um leaves at least four M7 tracks
+# for the join's via on either side of the top.
+SUPPLY_GAP_UM = 0.3
+# A signal shape closer than this many pitches of its layer to a new trunk shape is routed again
+CLEAR_PITCHES = 2
+STACKS_FILE = f"{BUILD}/objects/8_stacks.json"
+TOPS_FILE = f"{BUILD}/objects/8_tops.json"
+
+started = time.time()
+tech_api = Tech()
+design = Design(tech_api)
+design.readDb(f"{BUILD}/6_final.odb")
+block = design.getBlock()
+tech = block.getTech()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+m6 = tech.findLayer("M6")
+log_lines = []
+
+
+def say(text):
+    print(f"trunk_eco {STEP}: {text}", flush=True)
+    log_lines.append(text)
+
+
+def write_log():
+    with open(f"{BUILD}/reports/8_trunks_{STEP}.txt", "w") as handle:
+        handle.write(f"# metal-only trunk ECO, step {STEP} (flow/trunk_eco.py)\n" + "\n".join(log_lines) + "\n")
+
+
+def fail(text):
+    say(f"FAIL {text}")
+    write_log()
+    # The database as it stands, for study; make never reads it
+    tcl(f"write_db {BUILD}/8_trunks_{STEP}_failed.odb")
+    sys.exit(1)
+
+
+def tcl(command):
+    design.evalTclString(command)
+
+
+def um(value):
+    return int(round(value * dbu))
+
+
+def elapsed():
+    return f"{time.time() - started:.0f} s"
+
+
+tcl(f"set_thread_count {os.environ['NUM_THREADS']}")
+
+
+def path_shapes(wire):
+    """A wire's shapes with their path points, in wire order"""
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(path_shape):
+            yield path_shape.shape, path_shape.point
+
+
+def boxes_of(wire):
+    """(layer name, x0, y0, x1, y1) of every wire segment and every via box, cuts included"""
+    for shape, point in path_shapes(wire):
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None:
+                    yield (layer.getName(), box.xMin() + point.getX(), box.yMin() + point.getY(),
+                           box.xMax() + point.getX(), box.yMax() + point.getY())
+        else:
+            box = shape.getBox()
+            yield shape.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()
+    yield from patches(wire)
+
+
+def signature(wire):
+    return (tuple((shape.getTechLayer().getName() if shape.getTechLayer() else "", shape.xMin(), shape.yMin(),
+                   shape.xMax(), shape.yMax(), shape.isVia()) for shape, _ in path_shapes(wire)),
+            tuple(patches(wire)))
+
+
+def rule_wires(wire):
+    """Wire segments below M6 longer than the pin access allowance, as (layer, length in um)"""
+    found = []
+    if wire is None:
+        return found
+    for shape, _ in path_shapes(wire):
+        if shape.isVia():
+            continue
+        layer = shape.getTechLayer()
+        if layer is None or layer.getType() != "ROUTING" or layer.getName() in TRUNK_LAYERS:
+            continue
+        length = max(shape.getBox().dx(), shape.getBox().dy()) / dbu
+        if length > PIN_ACCESS_UM:
+            found.append((layer.getName(), length))
+    return found
+
+
+# A wire as a list of its encoding steps, and back; the router writes paths, points, tech vias and
+# rectangles (patches) only, and any other step fails. The decoder's rectangle takes output arguments
+# that Python can't pass, so the patches are read from the wire's own opcodes (a rectangle opcode
+# and three operands, in decoding order).
+RECT_OPCODE = 14
+OPCODE_MASK = 0x1F
+
+
+def wire_steps(wire):
+    raw_rects = [[wire.getData(index + k) for k in range(4)] for index in range(wire.length())
+                 if wire.getOpcode(index) & OPCODE_MASK == RECT_OPCODE]
+    steps = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    op = decoder.next()
+    while op != odb.dbWireDecoder.END_DECODE:
+        if op == odb.dbWireDecoder.PATH:
+            steps.append(["path", decoder.getLayer().getName(), decoder.getWireType()])
+        elif op == odb.dbWireDecoder.POINT:
+            steps.append(["point", *decoder.getPoint()])
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            steps.append(["point_ext", *decoder.getPoint_ext()])
+        elif op == odb.dbWireDecoder.TECH_VIA:
+            steps.append(["tech_via", decoder.getTechVia().getName()])
+        elif op == odb.dbWireDecoder.VIA:
+            steps.append(["via", decoder.getVia().getName()])
+        elif op == odb.dbWireDecoder.RECT:
+            if not raw_rects:
+                fail(f"wire of {wire.getNet().getName()}: more rectangles decoded than its opcodes hold")
+            steps.append(["rect", *raw_rects.pop(0)])
+        else:
+            fail(f"wire of {wire.getNet().getName()} has an encoding step {op} that the ECO does not copy")
+        op = decoder.next()
+    if raw_rects:
+        fail(f"wire of {wire.getNet().getName()}: rectangles left undecoded")
+    return steps
+
+
+def patches(wire):
+    """(layer name, x0, y0, x1, y1) of the wire's rectangles, which the path iterator leaves out: each
+    counts from the last point, on the path's layer at that point"""
+    found = []
+    layer, point = None, None
+    for step in wire_steps(wire):
+        kind = step[0]
+        if kind == "path":
+            layer = tech.findLayer(step[1])
+        elif kind in ("point", "point_ext"):
+            point = (step[1], step[2])
+        elif kind in ("tech_via", "via"):
+            via = tech.findVia(step[1]) if kind == "tech_via" else block.findVia(step[1])
+            top, bottom = via.getTopLayer(), via.getBottomLayer()
+            layer = top if layer.getName() == bottom.getName() else bottom
+        elif kind == "rect":
+            found.append((layer.getName(), point[0] + step[1], point[1] + step[2], point[0] + step[3], point[1] + step[4]))
+    return found
+
+
+def encode(net, step_lists):
+    """Make the net's wire from the steps of one or more wires"""
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for steps in step_lists:
+        for step in steps:
+            kind = step[0]
+            if kind == "path":
+                encoder.newPath(tech.findLayer(step[1]), step[2])
+            elif kind == "point":
+                encoder.addPoint(step[1], step[2])
+            elif kind == "point_ext":
+                # with four arguments, so that the extension is not taken for a point property
+                encoder.addPoint(step[1], step[2], step[3], 0)
+            elif kind == "tech_via":
+                encoder.addTechVia(tech.findVia(step[1]))
+            elif kind == "via":
+                encoder.addVia(block.findVia(step[1]))
+            elif kind == "rect":
+                encoder.addRect(*step[1:])
+    encoder.end()
+    return wire
+
+
+def save_guides(net):
+    return [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+             guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
+
+
+def put_guides(net, guides):
+    net.clearGuides()
+    for layer, via_layer, box, congested, to_term, jumper in guides:
+        guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+        guide.setIsConnectedToTerm(to_term)
+        guide.setIsJumper(jumper)
+
+
+def copy_to_special(net, wire):
+    """Copy a wire to special wires of its net, which the router takes as fixed shapes"""
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for shape, point in path_shapes(wire):
+        if shape.isVia():
+            odb.dbSBox_create(swire, shape.getTechVia() or shape.getVia(), point.getX(), point.getY(), "NONE")
+        else:
+            box = shape.getBox()
+            odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+    for layer, x0, y0, x1, y1 in patches(wire):
+        odb.dbSBox_create(swire, tech.findLayer(layer), x0, y0, x1, y1, "NONE")
+
+
+def route(label):
+    """Run the detailed router; return its marker count and the nets it names in markers"""
+    report = f"{BUILD}/reports/8_trunks_{label}_drc.rpt"
+    if os.path.exists(report):
+        os.remove(report)
+    tcl(f"detailed_route -output_drc {report} -drc_report_iter_step 1 -droute_end_iter {PASSES} -verbose 1")
+    if not os.path.exists(report):
+        fail(f"the router wrote no marker report for {label}")
+    text = open(report).read()
+    return text.count("violation type"), {name.replace("\\", "") for name in re.findall(r"net:(\S+)", text)}
+
+
+# Keep routing off the top edge of the keep-out, as the ECO of release 1.2 does (flow/eco.tcl)
+def keepout_band():
+    text = open(f"{BUILD}/objects/die.tcl").read()
+    side = um(float(re.search(r"set keepout_side (\S+)", text).group(1)))
+    first_row = min(row.getBBox().yMin() for row in block.getRows()
+                    if row.getBBox().xMin() < side and row.getBBox().yMin() >= side)
+    m2 = tech.findLayer("M2")
+    top = first_row - m2.getWidth() // 2 - m2.getSpacing()
+    return [odb.dbObstruction_create(block, tech.findLayer(name), 0, side, side, top) for name in ("M2", "M3", "M4")]
+
+
+def pin_key(term):
+    return ["PORT", term.getName()] if isinstance(term, odb.dbBTerm) else [term.getInst().getName(), term.getMTerm().getName()]
+
+
+def find_term(key):
+    term = block.findBTerm(key[1]) if key[0] == "PORT" else block.findInst(key[0]).findITerm(key[1])
+    if term is None:
+        fail(f"no pin {'/'.join(key)}")
+    return term
+
+
+# The trunk nets, by the flow's own definition
+names_file = f"{BUILD}/objects/8_trunk_nets.txt"
+tcl(f"source {ROOT}/flow/trunks.tcl; set out [open {names_file} w]; "
+    "foreach net [trunk_nets [ord::get_db_block]] { puts $out [$net getName] }; close $out")
+trunk_names = set(open(names_file).read().split())
+trunks = sorted((net for net in block.getNets() if net.getName() in trunk_names), key=lambda n: n.getName())
+for net in trunks:
+    if net.getWire() is None:
+        fail(f"trunk net {net.getName()} has no wire")
+
+
+def scratch():
+    """Remove every other regular net and every trunk wire: the trunk nets meet only the cells, the
+    supply, the obstructions and the keep-out band"""
+    removed = 0
+    for net in list(block.getNets()):
+        if net.isSpecial() or net.getName() in trunk_names:
+            continue
+        odb.dbNet_destroy(net)
+        removed += 1
+    for net in trunks:
+        odb.dbWire_destroy(net.getWire())
+        net.clearGuides()
+    keepout_band()
+    say(f"scratch copy: {removed} other nets removed, trunk wires removed ({elapsed()})")
+
+
+if STEP == "stacks":
+    before = {net.getName(): rule_wires(net.getWire()) for net in trunks}
+    say(f"{len(trunks)} trunk nets, {sum(len(v) for v in before.values())} trunk wires below M6 over "
+        f"{PIN_ACCESS_UM} um on {sum(1 for v in before.values() if v)} nets in release 1.2")
+    scratch()
+
+    # Landings: a kept M6 track over the pin, nearest the pin's centre, clear of other landings
+    grid = block.findTrackGrid(m6)
+    m6_tracks = sorted({origin + index * step
+                        for origin, count, step in (grid.getGridPatternY(i) for i in range(grid.getNumGridPatternsY()))
+                        for index in range(count)})
+    half_width = m6.getWidth() // 2
+    supply, obstructions = [], []
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    via = sbox.getBlockVia() or sbox.getTechVia()
+                    x, y = sbox.getViaXY()
+                    supply += [(x + b.xMin(), y + b.yMin(), x + b.xMax(), y + b.yMax()) for b in via.getBoxes()
+                               if b.getTechLayer() is not None and b.getTechLayer().getName() == "M6"]
+                elif sbox.getTechLayer().getName() == "M6":
+                    supply.append((sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()))
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer().getName() == "M6":
+            obstructions.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    # By track: the supply shapes on it or beside it, and the obstructions (the reserved tracks) within
+    # a spacing of its wire
+    supply_by_track, obstruction_by_track = {}, {}
+    for shapes, by_track, reach in ((supply, supply_by_track, m6.getPitch() + half_width),
+                                    (obstructions, obstruction_by_track, m6.getSpacing() + half_width)):
+        for shape in shapes:
+            for track in m6_tracks:
+                if shape[1] - reach < track < shape[3] + reach:
+                    by_track.setdefault(track, []).append(shape)
+
+    def clear(rect, others, gap):
+        return all(rect[0] >= o[2] + gap or o[0] >= rect[2] + gap or rect[1] >= o[3] + gap or o[1] >= rect[3] + gap
+                   for o in others)
+
+    pins = []
+    for net in trunks:
+        for iterm in net.getITerms():
+            pins.append((net.getName(), iterm))
+        for bterm in net.getBTerms():
+            # A port on M6 or M7 needs no stack: the trunk joins it there
+            layers = {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+            if not layers <= set(TRUNK_LAYERS):
+                pins.append((net.getName(), bterm))
+    landings = {}
+    length = um(LANDING_UM)
+    gap = um(LANDING_GAP_UM)
+    stacks = []
+    for index, (name, term) in enumerate(pins):
+        box = term.getBBox()
+        cx, cy = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+        tracks = sorted((t for t in m6_tracks if box.yMin() - m6.getPitch() <= t <= box.yMax() + m6.getPitch()),
+                        key=lambda t: (abs(t - cy), t))
+        choice = None
+        for shift in (0, -length // 2, length // 2, -length, length):
+            for track in tracks:
+                rect = (cx + shift - length // 2, track - half_width, cx + shift + length // 2, track + half_width)
+                if rect[0] < die.xMin() or rect[2] > die.xMax():
+                    continue
+                if (clear(rect, landings.get(track, []), gap)
+                        and clear(rect, supply_by_track.get(track, []), um(SUPPLY_GAP_UM))
+                        and clear(rect, obstruction_by_track.get(track, []), m6.getSpacing())):
+                    choice = rect
+                    break
+            if choice:
+                break
+        if choice is None:
+            fail(f"no landing for a pin of {name}")
+        landings.setdefault(choice[1] + half_width, []).append(choice)
+        stack = odb.dbNet_create(block, f"trunk_stack_{index}")
+        stack.setSigType("SIGNAL")
+        key = pin_key(term)
+        term.disconnect()
+        term.connect(stack)
+        top = odb.dbBTerm_create(stack, f"trunk_stack_{index}_top")
+        top.setIoType("INOUT")
+        top.setSigType("SIGNAL")
+        bpin = odb.dbBPin_create(top)
+        odb.dbBox_create(bpin, m6, *choice)
+        bpin.setPlacementStatus("FIRM")
+        stacks.append((stack, key, name))
+    say(f"{len(stacks)} trunk pins with a landing ({elapsed()})")
+
+    tcl("set_routing_layers -signal M2-M6 -clock M6-M7")
+    tcl("global_route")
+    # The global router gives a net whose pins share a routing cell guides one layer above its top pin;
+    # the stacks end on M6, so their M7 guides go
+    for stack, _, _ in stacks:
+        guides = save_guides(stack)
+        kept = [item for item in guides if item[0].getName() != "M7"]
+        if len(kept) != len(guides):
+            put_guides(stack, kept)
+    markers, marked = route("stacks")
+    say(f"stacks routed: {markers} markers ({elapsed()})")
+    if markers:
+        fail(f"{markers} markers after the stack route, on {' '.join(sorted(marked)[:10])}")
+    records = []
+    for stack, key, name in stacks:
+        wire = stack.getWire()
+        if wire is None:
+            fail(f"{stack.getName()} has no wire")
+        long_wires = rule_wires(wire)
+        if long_wires:
+            fail(f"{stack.getName()} has a wire below M6 over {PIN_ACCESS_UM} um: {long_wires[0]}")
+        tops = [box[1:] for box in boxes_of(wire) if box[0] == "M6"]
+        if not tops:
+            fail(f"{stack.getName()} has no M6 shape")
+        steps = wire_steps(wire)
+        shapes = signature(wire)
+        if signature(encode(stack, [steps])) != shapes:
+            fail(f"{stack.getName()}: the wire made again from its steps differs")
+        records.append({"net": name, "pin": key, "steps": steps, "top": tops})
+    with open(STACKS_FILE, "w") as handle:
+        json.dump(records, handle)
+    say(f"{len(records)} stack wires written to {os.path.basename(STACKS_FILE)}")
+
+elif STEP == "tops":
+    records = json.load(open(STACKS_FILE))
+    scratch()
+    # Each trunk net's pins are the M6 shapes of its stacks. Its own pins are taken off, a port onto a
+    # net of its own, since the router crashes on a port without a net (processBTermsAboveTopLayer).
+    ports = []
+    for index, record in enumerate(records):
+        net = block.findNet(record["net"])
+        term = find_term(record["pin"])
+        term.disconnect()
+        if isinstance(term, odb.dbBTerm):
+            term.connect(odb.dbNet_create(block, f"trunk_port_{index}"))
+        port = odb.dbBTerm_create(net, f"trunk_top_{index}")
+        port.setIoType("INOUT")
+        port.setSigType("SIGNAL")
+        bpin = odb.dbBPin_create(port)
+        for box in record["top"]:
+            odb.dbBox_create(bpin, m6, *box)
+        bpin.setPlacementStatus("FIRM")
+        ports.append((port, term, net))
+    tcl("set_routing_layers -signal M6-M7 -clock M6-M7")
+    tcl("global_route")
+    markers, marked = route("tops")
+    say(f"tops routed on M6 and M7: {markers} markers ({elapsed()})")
+    if markers:
+        fail(f"{markers} markers after the top route, on {' '.join(sorted(marked)[:10])}")
+    tops = {}
+    for net in trunks:
+        if net.getWire() is None:
+            fail(f"{net.getName()} has no top wire")
+        if rule_wires(net.getWire()):
+            fail(f"{net.getName()} has a top wire below M6")
+        tops[net.getName()] = wire_steps(net.getWire())
+        shapes = signature(net.getWire())
+        if signature(encode(net, [tops[net.getName()]])) != shapes:
+            fail(f"{net.getName()}: the wire made again from its steps differs")
+    with open(TOPS_FILE, "w") as handle:
+        json.dump(tops, handle)
+    # The trunk nets alone, put together, for the rule script and pictures
+    for port, term, net in ports:
+        odb.dbBTerm_destroy(port)
+        if isinstance(term, odb.dbBTerm):
+            dummy = term.getNet()
+            term.disconnect()
+            odb.dbNet_destroy(dummy)
+        term.connect(net)
+    for net in trunks:
+        encode(net, [tops[net.getName()]] + [r["steps"] for r in records if r["net"] == net.getName()])
+    alone = sum(len(rule_wires(net.getWire())) for net in trunks)
+    say(f"trunk nets alone: {alone} trunk wires below M6 over {PIN_ACCESS_UM} um")
+    tcl(f"write_db {BUILD}/8_trunks_alone.odb")
+
+elif STEP == "signals":
+    records = json.load(open(STACKS_FILE))
+    tops = json.load(open(TOPS_FILE))
+    for net in trunks:
+        encode(net, [tops[net.getName()]] + [r["steps"] for r in records if r["net"] == net.getName()])
+    after = {net.getName(): rule_wires(net.getWire()) for net in trunks}
+    say(f"{len(trunks)} trunk nets with their new wires: {sum(len(v) for v in after.values())} trunk wires "
+        f"below M6 over {PIN_ACCESS_UM} um")
+    if any(after.values()):
+        fail("a trunk wire below M6 is over the allowance")
+
+    # Signal nets too close to a new trunk shape are routed again
+    trunk_shapes = {}
+    bin_size = um(2.0)
+    for net in trunks:
+        for layer, x0, y0, x1, y1 in boxes_of(net.getWire()):
+            for bx in range(x0 // bin_size, x1 // bin_size + 1):
+                for by in range(y0 // bin_size, y1 // bin_size + 1):
+                    trunk_shapes.setdefault((layer, bx, by), []).append((x0, y0, x1, y1))
+    clearance = {}
+    for layer in tech.getLayers():
+        pitch = layer.getPitch() if layer.getType() == "ROUTING" else 0
+        if layer.getType() == "CUT":
+            # a cut layer keeps the pitch of the routing layer below it
+            below = layer.getLowerLayer()
+            pitch = below.getPitch() if below is not None else 0
+        clearance[layer.getName()] = CLEAR_PITCHES * pitch
+
+    def too_close(net):
+        for layer, x0, y0, x1, y1 in boxes_of(net.getWire()):
+            room = clearance.get(layer, 0)
+            for bx in range((x0 - room) // bin_size, (x1 + room) // bin_size + 1):
+                for by in range((y0 - room) // bin_size, (y1 + room) // bin_size + 1):
+                    for t in trunk_shapes.get((layer, bx, by), ()):
+                        if x0 < t[2] + room and t[0] < x1 + room and y0 < t[3] + room and t[1] < y1 + room:
+                            return True
+        return False
+
+    rerouted = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in trunk_names
+                and net.getWire() is not None and too_close(net)]
+    say(f"{len(rerouted)} signal nets come within {CLEAR_PITCHES} pitches of a new trunk shape ({elapsed()})")
+    for net in rerouted:
+        if not list(net.getGuides()):
+            fail(f"{net.getName()} has no global route")
+        odb.dbWire_destroy(net.getWire())
+
+    # Hold every other routed net, the trunk nets among them
+    class Held:
+        def __init__(self, net):
+            self.net = net
+            self.wire = net.getWire()
+            self.signature = signature(self.wire)
+            self.guides = save_guides(net)
+            self.iterms = list(net.getITerms())
+            copy_to_special(net, self.wire)
+            self.wire.detach()
+            for iterm in self.iterms:
+                iterm.disconnect()
+            net.clearGuides()
+            net.setSpecial()
+
+        def free(self):
+            self.net.destroySWires()
+            self.net.clearSpecial()
+            for iterm in self.iterms:
+                iterm.connect(self.net)
+            put_guides(self.net, self.guides)
+            self.wire.attach(self.net)
+
+    rerouted_names = {net.getName() for net in rerouted}
+    held = [Held(net) for net in block.getNets()
+            if not net.isSpecial() and net.getWire() is not None and net.getName() not in rerouted_names]
+    say(f"{len(held)} routed nets held ({elapsed()})")
+    band = keepout_band()
+    tcl("set_routing_layers -signal M2-M7 -clock M6-M7")
+    markers, marked = route("signals")
+    say(f"{len(rerouted)} signal nets routed again: {markers} markers ({elapsed()})")
+    changed = []
+    for item in held:
+        item.free()
+        if item.net.getWire() is None or signature(item.net.getWire()) != item.signature:
+            changed.append(item.net.getName())
+    for obstruction in band:
+        odb.dbObstruction_destroy(obstruction)
+    if markers:
+        fail(f"{markers} markers after the signal route, on {' '.join(sorted(marked)[:10])}")
+    if changed:
+        fail(f"{len(changed)} held nets changed their shapes: {' '.join(changed[:5])}")
+    unrouted = [net.getName() for net in rerouted if net.getWire() is None]
+    if unrouted:
+        fail(f"{len(unrouted)} signal nets left without a wire: {' '.join(unrouted[:5])}")
+    final_rule = {net.getName(): rule_wires(net.getWire()) for net in trunks}
+    say(f"trunk wires below M6 over {PIN_ACCESS_UM} um after the ECO: {sum(len(v) for v in final_rule.values())}")
+    if any(final_rule.values()):
+        fail("a trunk wire below M6 is over the allowance after the signal route")
+
+    # Write the final views; the netlist must equal release 1.2's
+    tcl(f"write_db {BUILD}/8_final.odb")
+    tcl(f"write_def {BUILD}/8_final.def")
+    tcl(f"write_verilog {BUILD}/8_final.v")
+    tcl(f"write_verilog -include_pwr_gnd {BUILD}/8_final_pg.v")
+    for suffix in (".v", "_pg.v"):
+        if open(f"{BUILD}/8_final{suffix}").read() != open(f"{BUILD}/6_final{suffix}").read():
+            fail(f"8_final{suffix} differs from 6_final{suffix}")
+    say("8_final.v and 8_final_pg.v equal release 1.2's netlists")
+
+else:
+    sys.exit(f"trunk_eco: unknown step {STEP}")
+
+write_log()
+say(f"done in {elapsed()}")

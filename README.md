@@ -17,10 +17,21 @@ signoff` from an empty build folder (run r4) rebuilds the same databases
 byte for byte, and on another machine (run r5) gives the same figures. One of the team's own rules is not met: the manufacturability
 script finds 108 clock-trunk wires on M2 to M5, where the trunks must route
 on M6 and M7 only. It stands in the pending list of sign-off
-(`signoff/pending`) with its figure and cause, after four attempts, and
+(`signoff/pending`) with its figure and cause, after five attempts, and
 every other team script passes. The design counts as signed off only when
 the sign-off passes and every one of the team's scripts passes too, so it is
-not signed off yet.
+not signed off yet, and release 1.2 stays the release.
+
+The fifth attempt is a metal-only ECO on release 1.2's final database
+(`make trunk_eco`, `flow/trunk_eco.py`), run on r5's database as run r6. It
+gives every trunk pin a via stack of its own up to M6 and joins the stack
+tops with the routing layers set to M6 and M7. On the trunk nets alone it
+reached the rule: 0 trunk-layer wires from the rule script, 0 router
+markers in both routes. Its last step, which routes again the 6,960 signal
+nets that come within two pitches of the new trunk wires around the other
+55,714 nets held in place, did not converge (1,481 markers after 7 passes, stopped), so the ECO has no final database
+and its own sign-off configuration (`signoff/brenta_smi_eco.toml`) has not
+run (*Clock trunks and reserved tracks*, fifth attempt).
 
 ![final layout](doc/images/layout.png)
 
@@ -133,7 +144,9 @@ commit message.
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow` (`eco` ends with the swap stage's `5_vt.odb`); `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
 | `make signoff` | rebuild to GDS through the ECO stage and the threshold-voltage swap stage, run the whole sign-off and the team's own scripts, and write the hand-off views (3 h 11 min on 12 threads in r4; about 5 h in r5, on a slower machine with the last three parts side by side; the ECO's session peaked at 26.7 GB) |
-| `make handoff` | write the hand-off views from `build/flow/6_final.odb` into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*) |
+| `make handoff` | write the hand-off views from `build/flow/6_final.odb` into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*); `make handoff FINAL=8_final` writes them from the trunk ECO's database |
+| `make trunk_eco` | the metal-only trunk ECO on `6_final.odb`: stacks, tops and the signal route, each an OpenROAD session (`8_1_stacks`, `8_1_tops`, `8_1_signals`), then extraction, the timing of both modes at SS and FF, and the GDS of `8_final`; the stacks and tops took 711 s and 761 s on 12 threads in r6, and the signal route did not converge there |
+| `make signoff-eco` | `make trunk_eco`, then the ECO's own sign-off (`signoff/brenta_smi_eco.toml`, with a `[frozen]` table against `6_final.odb`), the team's scripts and the hand-off views on `8_final.odb`; not run yet |
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, together with OpenROAD, Yosys (with `read_slang`), Verilator,
@@ -161,15 +174,22 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   netlist). Most of them are detours of the detailed router at trunk pins,
   1 to 7 um on M2 to M5, and the longest (up to 22.3 um) lie on global-route
   guides below M6 on 7 nets. The router has no per-net layer limit, and four
-  attempts missed the rule (*Clock trunks and reserved tracks*): the layer
-  range (108), the trunk nets routed first in pin windows on M2 to M5 (47 on
-  the whole block), those windows cut apart and the detours blocked round by
-  round (29 on the trunk nets alone), and the breaking nets routed again with
-  every other net held, which did not converge in its first round (17 markers
-  left after 7 passes). The windows of different trunk nets touch at 2,277
-  pairs of pins, 338 of them the input and output of one cell, so spacing the
-  cells cannot part them, and routing touching nets apart takes 4 to 10
-  routes of the whole die. The flow is unchanged.
+  attempts in the routing flow missed the rule (*Clock trunks and reserved
+  tracks*): the layer range (108), the trunk nets routed first in pin windows
+  on M2 to M5 (47 on the whole block), those windows cut apart and the
+  detours blocked round by round (29 on the trunk nets alone), and the
+  breaking nets routed again with every other net held, which did not
+  converge in its first round. The fifth attempt, the metal-only ECO of
+  `make trunk_eco`, reaches 0 on the trunk nets alone with no router marker,
+  but its route of the 6,960 signal nets near the new trunk wires, with
+  every other net held, did not converge (1,481 markers after 7 passes, stopped). Its markers are signal against
+  signal on M2 to M4 for the most part (end-of-line keep-out and shorts, some
+  of them against instance pins), where the rerouted nets must pass between
+  held wires. Two ways remain: route every signal net again with only the
+  trunk nets held, as the release's ECO stage does (it converged in 9 passes
+  in r5), and then hold the timing by metal alone, since the ECO may not
+  change a cell; or reroute fewer nets with a tighter clearance. The ECO's
+  own sign-off and `make signoff-eco` have not run.
 - The last setup misses are repaired after the ECO's route by SLVT swaps
   (five cells in r3c), because the ECO's setup repair is followed by a route
   of every wire that moved its worst path by 3.1 ps in r2 and 14.9 ps in r3.
