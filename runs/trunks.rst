@@ -444,7 +444,9 @@ layers at the pitch of the layer below) and held the other 55,714 routed
 nets, the trunk nets among them. The two pitches are there because the router
 does not check two held shapes against each other, so every signal shape near
 enough to a new trunk shape to break a spacing, end-of-line or cut rule must
-be routed again. The route of the 6,960 nets went 26,463, 9,893, 8,536, 2,780, 1,781, 1,559 and 1,481 markers in its first seven passes (2 h 10 min on 12 threads), and it was stopped. In the sixth
+be routed again. The route of the 6,960 nets went 26,463, 9,893, 8,536, 2,780, 1,781, 1,559, 1,481, 1,379, 1,342 and 1,315
+markers in 10 passes (1 h 47 min on 12 threads, the last three passes beside
+a CI run), and it was stopped, since it lost only 2 to 7% a pass. In the sixth
 pass, 1,559 markers lay on 633 nets: end-of-line keep-out (630) and shorts
 (552) on M2 to M4 for the most part, between two signal nets or a signal net
 and an instance pin; 11 were shorts with a trunk net. 1,178 of them (76%)
@@ -465,9 +467,17 @@ whole block                               108 on 65 nets (r5)     no final datab
                                                                   not converged)
 ========================================  ======================  ===================================
 
-What is left: the signal route, and in it first the spot at the DMA
-request gates, whose trunk stacks and tops were not looked at before the
-route. Routing every signal net again with only the
+The spot is not crowded by trunk wires. In its core, 4 um by 6 um at x 33
+to 37 um and y 3 to 9 um, release 1.2 has 202 cells (101 of them BUFx2
+port buffers) and 2,661 signal wire segments (660 on M2, 900 on M3), and
+only two trunk nets, with 42 wire segments in r5 and 51 after the ECO
+(of which 21 on M3 to M5, the stacks). The few signal nets that the
+two-pitch rule takes off there have to find a way back between held wires
+that cannot move, in the densest routing of the block.
+
+What is left: the signal route. In the spot above, every signal net that
+crosses it, not only those near a trunk shape, could be routed again, so that
+the router has the room it had in the release's own ECO. Routing every signal net again with only the
 trunk nets held is the release ECO's own method, which converged, but it moves
 setup by up to 15 ps (*Routing closure runs*) and the ECO may not change a
 cell, so the timing would have to be held by metal; a tighter clearance

@@ -29,7 +29,7 @@ tops with the routing layers set to M6 and M7. On the trunk nets alone it
 reached the rule: 0 trunk-layer wires from the rule script, 0 router
 markers in both routes. Its last step, which routes again the 6,960 signal
 nets that come within two pitches of the new trunk wires around the other
-55,714 nets held in place, did not converge (1,481 markers after 7 passes, stopped), so the ECO has no final database
+55,714 nets held in place, did not converge (1,315 markers after 10 passes, stopped), so the ECO has no final database
 and its own sign-off configuration (`signoff/brenta_smi_eco.toml`) has not
 run (*Clock trunks and reserved tracks*, fifth attempt).
 
@@ -182,14 +182,17 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   converge in its first round. The fifth attempt, the metal-only ECO of
   `make trunk_eco`, reaches 0 on the trunk nets alone with no router marker,
   but its route of the 6,960 signal nets near the new trunk wires, with
-  every other net held, did not converge (1,481 markers after 7 passes, stopped). Its markers are signal against
-  signal on M2 to M4 for the most part (end-of-line keep-out and shorts, some
-  of them against instance pins), where the rerouted nets must pass between
-  held wires. Two ways remain: route every signal net again with only the
-  trunk nets held, as the release's ECO stage does (it converged in 9 passes
-  in r5), and then hold the timing by metal alone, since the ECO may not
-  change a cell; or reroute fewer nets with a tighter clearance. The ECO's
-  own sign-off and `make signoff-eco` have not run.
+  every other net held, did not converge (1,315 markers after 10 passes,
+  stopped). Its markers are signal against signal on M2 to M4 for the most
+  part (end-of-line keep-out and shorts, some of them against instance
+  pins), and three quarters of them lie in one spot of the densest routing,
+  the DMA port buffers east of the keep-out, where the few rerouted nets must
+  pass between held wires. Two ways remain: route again every signal net
+  that crosses such a spot, so that the router has room; or route every
+  signal net again with only the trunk nets held, as the release's ECO stage
+  does (it converged in 9 passes in r5), and then hold the timing by metal
+  alone, since the ECO may not change a cell. The ECO's own sign-off and
+  `make signoff-eco` have not run.
 - The last setup misses are repaired after the ECO's route by SLVT swaps
   (five cells in r3c), because the ECO's setup repair is followed by a route
   of every wire that moved its worst path by 3.1 ps in r2 and 14.9 ps in r3.
