@@ -75,8 +75,9 @@ signoff: finish
 
 # Run the metal-only trunk ECO on the final database (flow/trunk_eco.py): every clock-trunk wire on M6
 # and M7, cells, pins and ports unchanged. Its own sign-off, the scripts and the hand-off views on
-# its database follow in signoff-eco. Not yet part of make signoff: the ECO's last route has not
-# converged (README, open items).
+# its database follow in signoff-eco. Not yet part of make signoff: its default signal route did not
+# converge in r6, and with TRUNK_ECO_REROUTE=all (r6b) it converged but its timing and sign-off have
+# not run (README, open items).
 ECO_CONFIG := signoff/brenta_smi_eco.toml
 trunk_eco:
 	$(MAKE) -C flow trunk_eco

@@ -25,7 +25,8 @@
 #
 #   openroad -python -no_splash -exit flow/trunk_eco.py stacks|tops|signals
 # Reads BUILD/6_final.odb; writes BUILD/8_final.odb, .def, .v and _pg.v, the marker reports of the
-# routes and BUILD/reports/8_trunks_<step>.txt. Environment: ROOT, BUILD, NUM_THREADS, DROUTE_END_ITER.
+# routes and BUILD/reports/8_trunks_<step>.txt. Environment: ROOT, BUILD, NUM_THREADS, DROUTE_END_ITER,
+# and TRUNK_ECO_REROUTE (near or all, see REROUTE below).
 
 import json
 import os
@@ -53,6 +54,10 @@ LANDING_GAP_UM = 0.1
 SUPPLY_GAP_UM = 0.3
 # A signal shape closer than this many pitches of its layer to a new trunk shape is routed again
 CLEAR_PITCHES = 2
+# Which signal nets the signals step routes again: "near" (those within CLEAR_PITCHES of a new trunk
+# shape, the default) or "all" (every signal net, with only the trunk nets held, as the release's
+# own ECO stage routes the block again)
+REROUTE = os.environ.get("TRUNK_ECO_REROUTE", "near")
 STACKS_FILE = f"{BUILD}/objects/8_stacks.json"
 TOPS_FILE = f"{BUILD}/objects/8_tops.json"
 
@@ -537,9 +542,14 @@ elif STEP == "signals":
                             return True
         return False
 
+    if REROUTE not in ("near", "all"):
+        fail(f"TRUNK_ECO_REROUTE is {REROUTE}, not near or all")
     rerouted = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in trunk_names
-                and net.getWire() is not None and too_close(net)]
-    say(f"{len(rerouted)} signal nets come within {CLEAR_PITCHES} pitches of a new trunk shape ({elapsed()})")
+                and net.getWire() is not None and (REROUTE == "all" or too_close(net))]
+    if REROUTE == "all":
+        say(f"every signal net is routed again: {len(rerouted)} ({elapsed()})")
+    else:
+        say(f"{len(rerouted)} signal nets come within {CLEAR_PITCHES} pitches of a new trunk shape ({elapsed()})")
     for net in rerouted:
         if not list(net.getGuides()):
             fail(f"{net.getName()} has no global route")

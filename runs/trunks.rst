@@ -463,8 +463,10 @@ trunk-layer wires (rule script)           release 1.2             fifth attempt 
 ========================================  ======================  ===================================
 trunk nets alone                          108 (r2's database,     0 (stacks and tops, 0 markers)
                                           second attempt)
-whole block                               108 on 65 nets (r5)     no final database (signal route
-                                                                  not converged)
+whole block                               108 on 65 nets (r5)     r6: no final database (signal route
+                                                                  not converged); r6b: 0 (every
+                                                                  signal net routed again; no timing
+                                                                  or sign-off yet)
 ========================================  ======================  ===================================
 
 The spot is not crowded by trunk wires. In its core, 4 um by 6 um at x 33
@@ -483,3 +485,19 @@ setup by up to 15 ps (*Routing closure runs*) and the ECO may not change a
 cell, so the timing would have to be held by metal; a tighter clearance
 reroutes fewer nets but relies on the router's spacing being the largest rule
 distance. The trunk nets alone are done and need not change.
+
+A second way for the signal step was started with the time left (run r6b:
+``TRUNK_ECO_REROUTE=all``, in a scratch folder on r6's stack and top wires,
+12 threads): every one of the 62,334 signal nets is routed again on its
+global routes with only the 340 trunk nets held, as the release's own ECO
+stage routes the block again. It went 25,150, 5,425, 4,559, 496, 240, 206, 59, 2, 2 and 0 markers in 10 passes
+(the step took 4,617 s), against the release ECO's 24,081, 4,848, 3,942,
+208, 40, 6, 2, 2 and 0 in r5. The step's checks passed: no trunk wire below
+M6 over 1 um, and ``8_final.v`` and ``8_final_pg.v`` equal release 1.2's. The
+rule script on that ``8_final.odb`` found 0 trunk-layer wires, 0 padding and
+0 reserved-track violations, the first whole-block database to meet the rule.
+Nothing else was run on it before the session ended: no extraction or
+timing, no GDS, no sign-off and none of the other team scripts. The
+release ECO's whole route moved setup by up to 15 ps (*Routing closure
+runs*), the worst path has +10.2 ps at SS, and this ECO may not change a
+cell, so timing is the first thing to check on it.

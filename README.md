@@ -29,9 +29,12 @@ tops with the routing layers set to M6 and M7. On the trunk nets alone it
 reached the rule: 0 trunk-layer wires from the rule script, 0 router
 markers in both routes. Its last step, which routes again the 6,960 signal
 nets that come within two pitches of the new trunk wires around the other
-55,714 nets held in place, did not converge (1,315 markers after 10 passes, stopped), so the ECO has no final database
-and its own sign-off configuration (`signoff/brenta_smi_eco.toml`) has not
-run (*Clock trunks and reserved tracks*, fifth attempt).
+55,714 nets held in place, did not converge (1,315 markers after 10 passes,
+stopped). Routing every signal net again with only the trunk nets held
+(run r6b, `TRUNK_ECO_REROUTE=all`) converged to 0 markers, and the rule
+script found 0 violations on that database, but its timing and its own
+sign-off configuration (`signoff/brenta_smi_eco.toml`) have not run yet
+(*Clock trunks and reserved tracks*, fifth attempt).
 
 ![final layout](doc/images/layout.png)
 
@@ -145,7 +148,7 @@ commit message.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow` (`eco` ends with the swap stage's `5_vt.odb`); `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
 | `make signoff` | rebuild to GDS through the ECO stage and the threshold-voltage swap stage, run the whole sign-off and the team's own scripts, and write the hand-off views (3 h 11 min on 12 threads in r4; about 5 h in r5, on a slower machine with the last three parts side by side; the ECO's session peaked at 26.7 GB) |
 | `make handoff` | write the hand-off views from `build/flow/6_final.odb` into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*); `make handoff FINAL=8_final` writes them from the trunk ECO's database |
-| `make trunk_eco` | the metal-only trunk ECO on `6_final.odb`: stacks, tops and the signal route, each an OpenROAD session (`8_1_stacks`, `8_1_tops`, `8_1_signals`), then extraction, the timing of both modes at SS and FF, and the GDS of `8_final`; the stacks and tops took 711 s and 761 s on 12 threads in r6, and the signal route did not converge there |
+| `make trunk_eco` | the metal-only trunk ECO on `6_final.odb`: stacks, tops and the signal route, each an OpenROAD session (`8_1_stacks`, `8_1_tops`, `8_1_signals`), then extraction, the timing of both modes at SS and FF, and the GDS of `8_final`; the stacks and tops took 711 s and 761 s on 12 threads in r6, and the signal route did not converge there; `TRUNK_ECO_REROUTE=all` routes every signal net again in the signal step instead of those near the new trunk wires (r6b: 0 markers in 10 passes, 4,617 s) |
 | `make signoff-eco` | `make trunk_eco`, then the ECO's own sign-off (`signoff/brenta_smi_eco.toml`, with a `[frozen]` table against `6_final.odb`), the team's scripts and the hand-off views on `8_final.odb`; not run yet |
 
 The project needs the installed `signoff` command, which is the project's
@@ -191,8 +194,14 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   that crosses such a spot, so that the router has room; or route every
   signal net again with only the trunk nets held, as the release's ECO stage
   does (it converged in 9 passes in r5), and then hold the timing by metal
-  alone, since the ECO may not change a cell. The ECO's own sign-off and
-  `make signoff-eco` have not run.
+  alone, since the ECO may not change a cell. The second way ran at the end
+  of the session (run r6b, `TRUNK_ECO_REROUTE=all`, in a scratch folder on
+  r6's stack and top wires): 25,150, 5,425, 4,559, 496, 240, 206, 59, 2, 2 and 0 markers in 10 passes, close
+  to the release ECO's route, and the rule script found 0 trunk-layer, 0
+  padding and 0 reserved-track violations on its `8_final.odb`, with the
+  netlists equal to release 1.2's. Its timing, GDS, the ECO's own sign-off
+  and the other team scripts have not run, and `make signoff-eco` has not
+  run.
 - The last setup misses are repaired after the ECO's route by SLVT swaps
   (five cells in r3c), because the ECO's setup repair is followed by a route
   of every wire that moved its worst path by 3.1 ps in r2 and 14.9 ps in r3.
