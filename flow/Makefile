@@ -206,7 +206,7 @@ finish: $(BUILD)/6_final.gds
 
 # Metal-only ECO on the final database: every clock-trunk wire on M6 and M7 (release 1.3)
 $(STAMPS)/trunk_eco: FORCE
-	$(call stamp,$(FLOW)/trunk_eco.py $(FLOW)/trunks.tcl,$(DROUTE_END_ITER))
+	$(call stamp,$(FLOW)/trunk_eco.py $(FLOW)/trunks.tcl $(ROOT)/scripts/check_rules.py,$(DROUTE_END_ITER))
 
 $(BUILD)/8_final.odb: $(BUILD)/6_final.odb $(STAMPS)/trunk_eco
 	$(call run,8_1_stacks,$(ODB_PYTHON) $(FLOW)/trunk_eco.py stacks)
@@ -235,7 +235,7 @@ export HANDOFF MODEL_CHECK_DIR KEEPOUT_FRACTION FINAL_DB
 
 handoff:
 	@for file in $(FINAL_DB) $(BUILD)/$(FINAL).gds $(BUILD)/scan_chains.txt $(PLATFORM_OUT)/platform.tcl; do \
-	  test -f $$file || { echo "handoff: no $$file, run make finish first"; exit 1; }; done
+	  test -f $$file || { echo "handoff: no $$file, run make finish (make trunk_eco for FINAL=8_final) first"; exit 1; }; done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK) $(MODEL_CHECK_DIR)
 	@# The model sessions read the functional constraints without set_driving_cell, which write_timing_model would add to every arc.
 	@grep -v '^set_driving_cell' $(ROOT)/constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc

@@ -40,6 +40,8 @@ from openroad import Design, Tech
 STEP = sys.argv[1]
 BUILD = os.environ["BUILD"]
 ROOT = os.environ["ROOT"]
+sys.path.insert(0, f"{ROOT}/scripts")
+import check_rules  # noqa: E402  the rule script's own shape walk
 PASSES = int(os.environ.get("DROUTE_END_ITER", "64"))
 TRUNK_LAYERS = ("M6", "M7")
 PIN_ACCESS_UM = 1.0
@@ -140,17 +142,15 @@ def signature(wire):
 
 
 def rule_wires(wire):
-    """Wire segments below M6 longer than the pin access allowance, as (layer, length in um)"""
+    """Wire segments below M6 longer than the pin access allowance, as (layer, length in um), walked
+    as the rule script walks them (scripts/check_rules.py, shapes_of)"""
     found = []
     if wire is None:
         return found
-    for shape, _ in path_shapes(wire):
-        if shape.isVia():
+    for layer, rect, is_via in check_rules.shapes_of(wire.getNet()):
+        if is_via or layer.getType() != "ROUTING" or layer.getName() in TRUNK_LAYERS:
             continue
-        layer = shape.getTechLayer()
-        if layer is None or layer.getType() != "ROUTING" or layer.getName() in TRUNK_LAYERS:
-            continue
-        length = max(shape.getBox().dx(), shape.getBox().dy()) / dbu
+        length = max(rect.dx(), rect.dy()) / dbu
         if length > PIN_ACCESS_UM:
             found.append((layer.getName(), length))
     return found
@@ -288,6 +288,15 @@ def keepout_band():
     m2 = tech.findLayer("M2")
     top = first_row - m2.getWidth() // 2 - m2.getSpacing()
     return [odb.dbObstruction_create(block, tech.findLayer(name), 0, side, side, top) for name in ("M2", "M3", "M4")]
+
+
+def assemble(tops, records):
+    """Each trunk net's wire: its top wire, then its stack wires in the order of the stack file"""
+    stacks_of = {}
+    for record in records:
+        stacks_of.setdefault(record["net"], []).append(record["steps"])
+    for net in trunks:
+        encode(net, [tops[net.getName()]] + stacks_of.get(net.getName(), []))
 
 
 def pin_key(term):
@@ -498,8 +507,7 @@ elif STEP == "tops":
             term.disconnect()
             odb.dbNet_destroy(dummy)
         term.connect(net)
-    for net in trunks:
-        encode(net, [tops[net.getName()]] + [r["steps"] for r in records if r["net"] == net.getName()])
+    assemble(tops, records)
     alone = sum(len(rule_wires(net.getWire())) for net in trunks)
     say(f"trunk nets alone: {alone} trunk wires below M6 over {PIN_ACCESS_UM} um")
     tcl(f"write_db {BUILD}/8_trunks_alone.odb")
@@ -507,18 +515,20 @@ elif STEP == "tops":
 elif STEP == "signals":
     records = json.load(open(STACKS_FILE))
     tops = json.load(open(TOPS_FILE))
-    for net in trunks:
-        encode(net, [tops[net.getName()]] + [r["steps"] for r in records if r["net"] == net.getName()])
+    assemble(tops, records)
     after = {net.getName(): rule_wires(net.getWire()) for net in trunks}
     say(f"{len(trunks)} trunk nets with their new wires: {sum(len(v) for v in after.values())} trunk wires "
         f"below M6 over {PIN_ACCESS_UM} um")
     if any(after.values()):
         fail("a trunk wire below M6 is over the allowance")
 
-    # Signal nets too close to a new trunk shape are routed again
+    if REROUTE not in ("near", "all"):
+        fail(f"TRUNK_ECO_REROUTE is {REROUTE}, not near or all")
+
+    # Signal nets too close to a new trunk shape are routed again (with "near")
     trunk_shapes = {}
     bin_size = um(2.0)
-    for net in trunks:
+    for net in trunks if REROUTE == "near" else []:
         for layer, x0, y0, x1, y1 in boxes_of(net.getWire()):
             for bx in range(x0 // bin_size, x1 // bin_size + 1):
                 for by in range(y0 // bin_size, y1 // bin_size + 1):
@@ -542,8 +552,6 @@ elif STEP == "signals":
                             return True
         return False
 
-    if REROUTE not in ("near", "all"):
-        fail(f"TRUNK_ECO_REROUTE is {REROUTE}, not near or all")
     rerouted = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in trunk_names
                 and net.getWire() is not None and (REROUTE == "all" or too_close(net))]
     if REROUTE == "all":
