@@ -25,16 +25,22 @@
 #   repair: on the signal step's database, the signal nets that flow/trunk_margins.tcl finds over
 #      TRUNK_ECO_REPAIR of a slew or capacitance limit there (REPAIR_FILES) have their global routes
 #      moved from M2 and M3 to M4 and M5 outside their pins' gcells and are routed again, every other
-#      net held, and the final views are written.
+#      net held. Writes BUILD/8_repaired.odb.
+#   clean: on the repair step's database, every net is routed once more as the regular net it is, with
+#      its wire in place, so that the router mends the corner spacing that it does not check against
+#      held wires; the trunk wires first get the joints that the router's connectivity check needs
+#      (flow/trunk_joints.py) and guides on their own gcells. Run by flow/trunk_clean.sh, which retries
+#      after a pin without access point. The final views are written.
 # A step fails on any marker of its route, on a held net whose shapes changed, or on a trunk wire below
 # M6 longer than the rule's 1 um pin allowance.
 #
-#   openroad -python -no_splash -exit flow/trunk_eco.py stacks|tops|signals|repair
-# Reads BUILD/6_final.odb (the repair step BUILD/8_signals.odb); writes BUILD/8_signals.odb (signals),
-# BUILD/8_final.odb, .def, .v and _pg.v (repair), the marker reports of the
-# routes and BUILD/reports/8_trunks_<step>.txt. Environment: ROOT, BUILD, NUM_THREADS, DROUTE_END_ITER,
+#   openroad -python -no_splash -exit flow/trunk_eco.py stacks|tops|signals|repair|clean
+# Reads BUILD/6_final.odb (the repair step BUILD/8_signals.odb, the clean step BUILD/8_repaired.odb);
+# writes BUILD/8_signals.odb (signals), BUILD/8_repaired.odb (repair), BUILD/8_final.odb, .def, .v and
+# _pg.v (clean), the marker reports of the routes and BUILD/reports/8_trunks_<step>.txt. Environment: ROOT, BUILD, NUM_THREADS, DROUTE_END_ITER,
 # TRUNK_ECO_REROUTE (near or all, see REROUTE below) and TRUNK_ECO_REPAIR (for the report).
 
+import bisect
 import json
 import os
 import re
@@ -49,6 +55,8 @@ BUILD = os.environ["BUILD"]
 ROOT = os.environ["ROOT"]
 sys.path.insert(0, f"{ROOT}/scripts")
 import check_rules  # noqa: E402  the rule script's own shape walk
+sys.path.insert(0, f"{ROOT}/flow")
+import trunk_joints  # noqa: E402
 PASSES = int(os.environ.get("DROUTE_END_ITER", "64"))
 TRUNK_LAYERS = ("M6", "M7")
 PIN_ACCESS_UM = 1.0
@@ -86,8 +94,9 @@ TOPS_FILE = f"{BUILD}/objects/8_tops.json"
 started = time.time()
 tech_api = Tech()
 design = Design(tech_api)
-# The repair step starts from the signal step's database, the others from release 1.2's
-design.readDb(f"{BUILD}/8_signals.odb" if STEP == "repair" else f"{BUILD}/6_final.odb")
+# The repair step starts from the signal step's database, the clean step from the repair step's, the
+# others from release 1.2's
+design.readDb({"repair": f"{BUILD}/8_signals.odb", "clean": f"{BUILD}/8_repaired.odb"}.get(STEP, f"{BUILD}/6_final.odb"))
 block = design.getBlock()
 tech = block.getTech()
 dbu = block.getDbUnitsPerMicron()
@@ -273,6 +282,70 @@ def put_guides(net, guides):
         guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
         guide.setIsConnectedToTerm(to_term)
         guide.setIsJumper(jumper)
+
+
+def uncovered(box, rects):
+    """The parts of a box (x0, y0, x1, y1) that no rectangle of the list covers"""
+    left = [box]
+    for r in rects:
+        rest = []
+        for x0, y0, x1, y1 in left:
+            if r[0] >= x1 or r[2] <= x0 or r[1] >= y1 or r[3] <= y0:
+                rest.append((x0, y0, x1, y1))
+                continue
+            if x0 < r[0]:
+                rest.append((x0, y0, r[0], y1))
+            if r[2] < x1:
+                rest.append((r[2], y0, x1, y1))
+            cx0, cx1 = max(x0, r[0]), min(x1, r[2])
+            if y0 < r[1]:
+                rest.append((cx0, y0, cx1, r[1]))
+            if r[3] < y1:
+                rest.append((cx0, r[3], cx1, y1))
+        left = rest
+    return left
+
+
+def joints_inside(wire, joints):
+    """Whether every joint's drawn box lies inside the metal that the wire draws already"""
+    by_layer = {}
+    for layer, *box in boxes_of(wire):
+        by_layer.setdefault(layer, []).append(box)
+    for joint in joints:
+        found, _ = trunk_joints.pieces(joint, tech, block)
+        for piece in found:
+            if uncovered(piece.box, by_layer.get(piece.layer, [])):
+                return False
+    return True
+
+
+def wire_guides(net):
+    """Guides on the gcells of the net's own wire: each segment's gcells on its layer, and at each via
+    the gcell on both its layers with a guide between them (the one off M1 joins a pin)"""
+    grid = block.getGCellGrid()
+    xs = sorted(set(grid.getGridX()) | {die.xMax()})
+    ys = sorted(set(grid.getGridY()) | {die.yMax()})
+
+    def span(low, high, lines):
+        i = min(max(bisect.bisect_right(lines, low) - 1, 0), len(lines) - 2)
+        j = min(max(bisect.bisect_right(lines, high) - 1, 0), len(lines) - 2)
+        return lines[i], lines[j + 1]
+
+    def cell_box(x0, y0, x1, y1):
+        (a, c), (b, d) = span(x0, x1, xs), span(y0, y1, ys)
+        return (a, b, c, d)
+
+    found, via_pairs = trunk_joints.pieces(wire_steps(net.getWire()), tech, block)
+    guides = []
+    for index, piece in enumerate(found):
+        guides.append((piece.layer, piece.layer, cell_box(piece.x0, piece.y0, piece.x1, piece.y1), False))
+    for a, b in via_pairs:
+        low, high = found[a], found[b]
+        box = cell_box(low.x0, low.y0, low.x0, low.y0)
+        guides.append((low.layer, high.layer, box, low.layer == "M1"))
+    unique = sorted(set(guides))
+    return [(tech.findLayer(layer), tech.findLayer(via_layer), odb.Rect(*box), False, to_term, False)
+            for layer, via_layer, box, to_term in unique]
 
 
 def copy_to_special(net, wire):
@@ -742,6 +815,96 @@ elif STEP == "repair":
     say(f"trunk wires below M6 over {PIN_ACCESS_UM} um in the final database: {sum(len(v) for v in final_rule.values())}")
     if any(final_rule.values()):
         fail("a trunk wire below M6 is over the allowance in the final database")
+
+    # The clean step reads it
+    tcl(f"write_db {BUILD}/8_repaired.odb")
+
+elif STEP == "clean":
+    # The signal and repair routes held every other net as special wires, and the router applies no
+    # corner spacing rule against those: r8r's database, which had no marker in any of its routes, had
+    # 121 Corner_Spacing pairs and 33 M2.S.6 and M3.S.6 errors at sign-off, each with a held net in it.
+    # So the last route takes every net as the regular net it is, with its wire in place, and the router
+    # mends what its checks find. Before it, two things that only a route of the trunk nets as regular
+    # nets needs:
+    #   joints: the router reads a wire's connectivity from its path points, and a top wire that starts
+    #      inside a stack's line end without touching the stack's last point reads as broken (DRT-0206,
+    #      "pin not visited", on 19 trunk nets of r8r's database in a probe); the joints
+    #      (flow/trunk_joints.py) close those gaps inside metal that is already drawn;
+    #   guides: a trunk net that the router takes up around a marker is routed again inside its guides,
+    #      which are release 1.2's global routes on M2 to M5; its guides become the gcells of its own
+    #      wire, layer by layer, so that it stays where its shapes are.
+    # A pin that the router finds without an access point (DRT-1231, which stops it) has its net's wire
+    # taken off too: flow/trunk_clean.sh lists such pins in CLEAN_DESTROY_FILE from the log of the try
+    # before and runs the step again.
+    destroy_file = f"{BUILD}/objects/8_clean_destroy.txt"
+    destroy = open(destroy_file).read().split() if os.path.exists(destroy_file) else []
+    joints, joined_nets = 0, 0
+    for net in trunks:
+        steps = wire_steps(net.getWire())
+        added = trunk_joints.add_joints(steps, tech, block)
+        if added:
+            if not joints_inside(net.getWire(), added):
+                fail(f"a joint of {net.getName()} lies outside the metal of its wire")
+            encode(net, [steps] + added)
+            joints += len(added)
+            joined_nets += 1
+        groups, apart = trunk_joints.broken(net, wire_steps(net.getWire()), tech, block)
+        if groups > 1 or apart:
+            fail(f"{net.getName()} reads as {groups} pieces with its joints, pins apart: {' '.join(apart[:5])}")
+    say(f"{joints} joints on {joined_nets} trunk nets; every trunk net reads as one piece that reaches all its pins")
+    # The trunk wires are written as FIXED. The router reads a net whose first wire path is FIXED as a
+    # fixed net: it does not take it up for a marker near it (canRipup), runs its all-net passes
+    # incrementally (only nets without a wire), and does not write the net back to the database.
+    for net in trunks:
+        steps = wire_steps(net.getWire())
+        encode(net, [[["path", step[1], "FIXED"] if step[0] == "path" else step for step in steps]])
+    say("trunk wires written as FIXED")
+    for net in trunks:
+        put_guides(net, wire_guides(net))
+    say(f"trunk nets' guides set to the gcells of their wires ({elapsed()})")
+    before = {net.getName(): signature(net.getWire()) for net in block.getNets()
+              if not net.isSpecial() and net.getWire() is not None}
+    for name in destroy:
+        inst = block.findInst(os.path.dirname(name))
+        iterm = inst.findITerm(os.path.basename(name)) if inst is not None else None
+        if iterm is None or iterm.getNet() is None or iterm.getNet().getWire() is None:
+            fail(f"{destroy_file}: no routed pin {name}")
+        if iterm.getNet().getName() in trunk_names:
+            fail(f"{destroy_file}: {name} is a trunk pin")
+        say(f"wire of {iterm.getNet().getName()} taken off: pin {name} had no access point in a try before")
+        odb.dbWire_destroy(iterm.getNet().getWire())
+    # The held routes disconnected the held nets' pins, which loses their access points: 219,056 of
+    # 220,046 signal pins had none on r8r's database (1,112 in release 1.2, the macros' among them), and
+    # the router stops (DRT-1231) on the first such pin of a net that it takes up. The pin access step
+    # sets them again.
+    tcl("pin_access")
+    missing = sum(1 for iterm in block.getITerms() if iterm.getNet() is not None and not iterm.getNet().isSpecial()
+                  and iterm.getNet().getSigType() not in ("POWER", "GROUND") and not iterm.getPrefAccessPoints())
+    say(f"pin access: {missing} signal pins without an access point ({elapsed()})")
+    band = keepout_band()
+    tcl("set_routing_layers -signal M2-M7 -clock M6-M7")
+    markers, marked = route("clean")
+    for obstruction in band:
+        odb.dbObstruction_destroy(obstruction)
+    say(f"every net routed as a regular net: {markers} markers ({elapsed()})")
+    if markers:
+        fail(f"{markers} markers after the clean route, on {' '.join(sorted(marked)[:10])}")
+    unrouted = [name for name in before if block.findNet(name).getWire() is None]
+    if unrouted:
+        fail(f"{len(unrouted)} nets left without a wire: {' '.join(unrouted[:5])}")
+    changed = [name for name, shapes in before.items() if signature(block.findNet(name).getWire()) != shapes]
+    trunk_changed = [name for name in changed if name in trunk_names]
+    say(f"nets whose wire the clean route changed: {len(changed)}, {len(trunk_changed)} of them trunk nets: "
+        f"{' '.join(sorted(trunk_changed)[:20])}")
+    for net in trunks:
+        groups, apart = trunk_joints.broken(net, wire_steps(net.getWire()), tech, block)
+        if groups > 1 or apart:
+            fail(f"{net.getName()} reads as {groups} pieces after the clean route, pins apart: {' '.join(apart[:5])}")
+    final_rule = {net.getName(): rule_wires(net.getWire()) for net in trunks}
+    say(f"trunk wires below M6 over {PIN_ACCESS_UM} um in the final database: {sum(len(v) for v in final_rule.values())}")
+    if any(final_rule.values()):
+        fail("a trunk wire below M6 is over the allowance in the final database: "
+             f"{' '.join(name for name, found in final_rule.items() if found)}")
 
     # Write the final views; the netlist must equal release 1.2's
     tcl(f"write_db {BUILD}/8_final.odb")

@@ -628,3 +628,45 @@ What is left for the trunk ECO:
   hours before landing. A clone with an empty build folder (ee45f35) was
   taken through global routing in this session: ``1_synth.v``,
   ``3_place.odb`` and ``4_cts.odb`` equal r5's byte for byte.
+
+Clean step on r8r's database (run r9c, by hand)
+-----------------------------------------------------------------------------------
+
+The clean step (``flow/trunk_eco.py clean``, run through ``flow/trunk_clean.sh`` in
+``make trunk_eco`` after the repair step) routes the repaired database once more
+with every net regular, so that the router applies its corner spacing rule to all
+wires. Three findings made it work; each was seen on r8r's database:
+
+* DRT-0206 came from the assembled trunk wires: a top wire that starts inside a
+  stack's line-end extension, without touching the stack's last point, reads as
+  apart for the router, whose connectivity follows path points. A model of that
+  reading (``flow/trunk_joints.py``) found 114 such gaps on 94 trunk nets of r8r's
+  database (a superset of the router's 19); it was seen to fail on those wires. The
+  step adds a zero-extension joint inside metal already drawn at each gap, and
+  fails if a joint lies outside the metal or a trunk net still reads as apart.
+* DRT-1231: the held routes of the signal and repair steps lose the pins' access
+  points (219,056 of 220,046 signal pins had none on r8r's database; 1,112, the
+  macros' among them, in release 1.2). The step runs ``pin_access`` first (back to
+  1,112). One pin, ``u_sched/prior_q[0][134]$_DFFE_PP_/SI``, still stopped the
+  router, so its net's wire (``u_sched/_00449_``) is taken off and routed again;
+  ``flow/trunk_clean.sh`` does that from the log, and now reads the pin names
+  without pathname expansion (bash stripped their escapes in one try).
+* With every net regular, the router read 267 to 287 markers on r8r's database
+  after its first pass and took the trunk nets up around them: after its second
+  pass 295 markers stood on trunk nets alone (min area, end-of-line keep-out and
+  spacing on M6). The installed router takes a net whose wire is written as FIXED
+  as fixed: it never takes it up for a marker, runs its all-net passes
+  incrementally, and does not write it back. The step now writes the trunk wires
+  as FIXED.
+
+Run r9c (``runs/probes/eco_r9/r9_clean.sh``, 12 threads, on r8r's repaired
+database in a scratch build folder): 267 markers after the first pass, 0 after the
+second; 53 nets' wires changed, none of them a trunk net; 0 trunk wires below M6
+over the 1 um allowance; the netlists equal release 1.2's; 1,657 s. The rule
+script on its ``8_final.odb``: RULES PASS.
+
+Not run on r9c before this commit: the GDS, extraction, the four mode reports, the
+ECO's sign-off (``runs/probes/eco_r9/r9_after.sh`` and ``r9_signoff.sh`` are the
+scripts for them) and the team scripts. Whether the corner-spacing pairs and the
+33 DRC errors of r8r are gone is therefore not known, and the ECO is not signed
+off. ``make trunk_eco`` from ``6_final`` with the clean step in it has not run.

@@ -40,6 +40,16 @@ net, has none. The ECO is in `make signoff`, which therefore ends with an
 error, but it is not signed off and it is not a release. No `make signoff`
 from a clean checkout has run with it.
 
+A clean step now follows the repair step: it routes the whole database once
+more with every net regular and the trunk wires written as FIXED, so that the
+router checks corner spacing against every wire without moving a trunk wire
+(*Clock trunks and reserved tracks*, clean step). Run by hand on r8r's
+database (r9c, 12 threads, 1,657 s), the router ended at 0 markers after two
+passes (267 after the first), changed 53 nets' wires and no trunk wire, and
+the rule script passes on its database. The GDS, extraction, mode reports,
+team scripts and the ECO's sign-off have not run on r9c, so whether the
+corner-spacing errors are gone is not yet known.
+
 ![final layout](doc/images/layout.png)
 
 The picture is the final database of r3c, which r4 rebuilt byte for byte,
