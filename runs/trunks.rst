@@ -665,8 +665,13 @@ second; 53 nets' wires changed, none of them a trunk net; 0 trunk wires below M6
 over the 1 um allowance; the netlists equal release 1.2's; 1,657 s. The rule
 script on its ``8_final.odb``: RULES PASS.
 
-Not run on r9c before this commit: the GDS, extraction, the four mode reports, the
+``runs/probes/eco_r9/r9_after.sh`` on r9c then wrote the GDS, the extraction and the
+four mode reports (``runs/probes/eco_r9/r9c_modes.txt``): func at SS setup +10.2 ps,
+hold +16.5 ps; func at FF setup +251.6 ps, hold +6.6 ps; shift at SS and FF met;
+0 slew or capacitance violators in all four.
+
+Not run on r9c before this commit: the
 ECO's sign-off (``runs/probes/eco_r9/r9_after.sh`` and ``r9_signoff.sh`` are the
-scripts for them) and the team scripts. Whether the corner-spacing pairs and the
+script for it) and the team scripts. Whether the corner-spacing pairs and the
 33 DRC errors of r8r are gone is therefore not known, and the ECO is not signed
 off. ``make trunk_eco`` from ``6_final`` with the clean step in it has not run.

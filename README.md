@@ -46,8 +46,9 @@ router checks corner spacing against every wire without moving a trunk wire
 (*Clock trunks and reserved tracks*, clean step). Run by hand on r8r's
 database (r9c, 12 threads, 1,657 s), the router ended at 0 markers after two
 passes (267 after the first), changed 53 nets' wires and no trunk wire, and
-the rule script passes on its database. The GDS, extraction, mode reports,
-team scripts and the ECO's sign-off have not run on r9c, so whether the
+the rule script passes on its database. Its mode reports give setup +10.2 ps
+and hold +16.5 ps at SS, hold +6.6 ps at FF, and no slew or capacitance
+violator. The team scripts and the ECO's sign-off have not run on r9c, so whether the
 corner-spacing errors are gone is not yet known.
 
 ![final layout](doc/images/layout.png)
