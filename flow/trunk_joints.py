@@ -117,18 +117,24 @@ def joined(a, b):
     return any(b.holds(x, y) for x, y in a.ends()) or any(a.holds(x, y) for x, y in b.ends())
 
 
-def groups(found, via_pairs):
-    sets = Sets(len(found))
-    for a, b in via_pairs:
-        sets.join(a, b)
+def layer_pairs(found):
+    """Each pair of indices of two pieces on one layer, layer by layer in the order of the pieces"""
     by_layer = {}
     for index, piece in enumerate(found):
         by_layer.setdefault(piece.layer, []).append(index)
     for indices in by_layer.values():
         for i, a in enumerate(indices):
             for b in indices[i + 1:]:
-                if joined(found[a], found[b]):
-                    sets.join(a, b)
+                yield a, b
+
+
+def groups(found, via_pairs):
+    sets = Sets(len(found))
+    for a, b in via_pairs:
+        sets.join(a, b)
+    for a, b in layer_pairs(found):
+        if joined(found[a], found[b]):
+            sets.join(a, b)
     return sets
 
 
@@ -175,21 +181,8 @@ def add_joints(steps, tech, block):
     while True:
         found, via_pairs = pieces(steps + [s for j in added for s in j], tech, block)
         sets = groups(found, via_pairs)
-        new = None
-        by_layer = {}
-        for index, piece in enumerate(found):
-            by_layer.setdefault(piece.layer, []).append(index)
-        for indices in by_layer.values():
-            for i, a in enumerate(indices):
-                for b in indices[i + 1:]:
-                    if sets.find(a) != sets.find(b):
-                        new = joint(found[a], found[b], tech)
-                        if new:
-                            break
-                if new:
-                    break
-            if new:
-                break
+        new = next((step_list for a, b in layer_pairs(found) if sets.find(a) != sets.find(b)
+                    for step_list in [joint(found[a], found[b], tech)] if step_list), None)
         if new is None:
             return added
         added.append(new)
