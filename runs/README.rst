@@ -30,9 +30,11 @@ Records of the runs that decided something are in this folder, one file each:
 * *Age order cases*
 * *Reference model and Murphi runs*
 
-``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-of the whole sign-off run of r3c, the first run that passed, which r4 and r4b
-wrote again unchanged (*Routing closure runs*). ``r5_hashes.txt`` holds the
+``signoff.csv`` is written by ``signoff run --record``. It held the bench
+figures of both configurations since r3c, the first run that passed, which r4
+and r4b wrote again unchanged (*Routing closure runs*); run r10's ``make
+signoff`` added the layout figures of both (``brenta_smi``: release 1.2;
+``brenta_smi_eco``: the trunk ECO's database, which failed its sign-off). ``r5_hashes.txt`` holds the
 sha256 of r5's databases, written by the command that its header names, for
 comparing a later run byte for byte. The probes under ``probes/`` are the scripts of the
 trunk-layer experiments in *Clock trunks and reserved tracks*; they are not
@@ -43,3 +45,8 @@ and ``trunks_rob0_eco.png``. ``probes/eco_r8/`` holds the scripts that r6b's
 timing, r8's repair and r8r's timing and last route ran by hand, with the
 probes whose figures the record quotes; they ran in scratch folders under
 ``/var/cache``, whose paths they name.
+``r10/`` holds excerpts of run r10, ``make signoff`` of 8b31597 from a clean
+checkout: the stage times, the hash comparison with r5, the trunk ECO's own
+lines, both sign-off summaries, the team scripts and the ECO sign-off's routing
+pairs; each file's first line names what wrote it. ``probes/eco_r10/`` holds the
+probe that repairs those pairs by hand.

@@ -675,3 +675,89 @@ ECO's sign-off (``runs/probes/eco_r9/r9_after.sh`` and ``r9_signoff.sh`` are the
 script for it) and the team scripts. Whether the corner-spacing pairs and the
 33 DRC errors of r8r are gone is therefore not known, and the ECO is not signed
 off. ``make trunk_eco`` from ``6_final`` with the clean step in it has not run.
+
+Run r10: ``make signoff`` of 8b31597 from a clean checkout, with the clean step
+-----------------------------------------------------------------------------------
+
+Run r10 is ``make signoff NUM_THREADS=12`` of commit 8b31597 in a new clone
+with an empty build folder, on a machine of the same kind as r5's but about
+2.6 times faster (the first detailed route took 1,806 s against r5's 4,721 s).
+It took 3 h 25 min from synthesis to the end of the hand-off views. Its figures
+and excerpts are in ``runs/r10/``: ``runtimes.txt`` (every stage),
+``r5_hashes_check.txt``, ``eco_steps.txt`` (the trunk ECO's own lines and the
+mode reports), ``signoff_summary.txt`` (both sign-off runs), ``scripts.txt``
+(the team scripts on the ECO's database) and ``routing_violations.txt``.
+
+* Release 1.2: every database that ``runs/r5_hashes.txt`` lists, from
+  ``1_synth.v`` to ``6_final.def``, equals r5's byte for byte, and its sign-off
+  (``signoff/brenta_smi.toml``) gives SIGNOFF PASS with 28 checks passed.
+* The trunk ECO, as ``make trunk_eco`` runs it from ``6_final``: stacks (274 s,
+  1,859 stack wires, 0 markers), tops (292 s, 0 markers, 0 trunk wires below M6
+  over the allowance), signals (2,082 s; 62,312 signal nets routed again, 362
+  held; 0 markers), repair (189 s; 5 nets over 95% of a limit routed again on
+  lifted guides; 0 markers) and clean (1,140 s in two tries: the first stopped on
+  the pin ``u_sched/prior_q[0][134]$_DFFE_PP_/SI`` without access point, and
+  ``flow/trunk_clean.sh`` took its net's wire off for the second; 114 joints on
+  94 trunk nets, 0 markers, 53 nets changed, none of them a trunk net, the
+  netlists equal release 1.2's). The clean step's counts (joints, markers,
+  changed nets) and the mode reports below are those of r9c, which ran the same
+  step by hand on r8r's database.
+* Mode reports of the ECO's database: func at SS setup +10.2 ps, hold +16.5 ps;
+  func at FF setup +251.6 ps, hold +6.6 ps; shift met at SS (+3,115.2 / +26.3 ps)
+  and FF (+3,449.9 / +10.3 ps); no slew or capacitance violator.
+* Team scripts on the ECO's ``8_final.odb``: all pass, with their bad-input
+  cases (floorplan and scan, rule script 0 trunk-layer, 0 padding and 0
+  reserved-track violations, footprint, SLVT 0.40%, skew 50.8 / 39.2 / 34.8 ps at
+  SS / TT / FF, four-state check, scan shift on all 16 chains and the broken
+  chain caught).
+* The ECO's sign-off (``signoff/brenta_smi_eco.toml``): **SIGNOFF FAIL**, 27
+  checks passed, ``drc`` and ``routing`` failed. DRC: 1 M2.S.6 and 6 M3.S.6
+  (corner-to-corner spacing) in the 57 of 285 windows that the deck ran on (r8r:
+  14 and 19). Routing: 35 corner-spacing pairs (M2 4, M3 24, M4 1, M6 6; r8r:
+  121). Every pair has a trunk net in it; 29 pair a trunk net with a signal or
+  other clock net, and 6 pair two trunk nets (5 on M6, 1 on M2). The DRC
+  positions match routing pairs (164.48, 132.71 on M2; 118.79, 100.30 on M3).
+* So the clean step removed the pairs between two signal nets that the held
+  routes caused, but not those against the trunk wires. The clean route ran
+  with the trunk wires FIXED, and the router does not report corner spacing
+  against them (its route ended at 0 markers): the same blindness that the held
+  special wires caused, now on the trunk wires alone. The 6 pairs of two trunk
+  nets are likely from the stacks and tops steps, whose trunk-only routes held
+  the stack wires while they routed the tops; that was not checked.
+* ``make signoff`` ended with an error, as its recipe requires when a sign-off
+  run does not end in SIGNOFF PASS. ``make handoff`` in it wrote the views from
+  release 1.2's database (the Makefile's default until the ECO is signed off):
+  LEF check and model check pass, and the rule report there shows release 1.2's
+  108 trunk-layer wires.
+
+Probe r10k: the remaining corner-spacing pairs repaired by hand
+-----------------------------------------------------------------------------------
+
+``runs/probes/eco_r10/corners.py`` runs on a copy of r10's ``8_final.odb`` in a
+scratch folder (``/var/cache/r10k/B``, as ``8_cleaned.odb``). It is not part of
+the flow.
+
+* ``find`` writes the trunk wires as ROUTED and runs the router's
+  ``check_drc`` over the whole die with the database's own gcell grid: 882
+  markers, most of them end-of-line keep-out and end-of-line spacing between
+  signal nets, which the sign-off does not fail on; of the corner-spacing
+  markers, 15 were counted with a trunk net (that count missed the trunk nets
+  with brackets in their names, whose escapes differ between the database and
+  the report; the script compares names without escapes since). The sign-off's
+  routing check reads the die in tiles with a gcell grid of its own, and its
+  pairs differ from these, so ``fix`` takes its markers from the sign-off's
+  tile reports of r10 instead.
+* ``fix`` reads the corner-spacing markers of those reports (79 distinct
+  boxes for the 35 pairs). For a pair of a trunk net and another net, it takes
+  the other net's wire off and puts an obstruction on the marker's layer over
+  the marker grown by 60 nm, so that the router keeps that net clear of the
+  trunk wire's corner; for a pair of two trunk nets, it writes both trunk
+  wires as ROUTED, so that the router sees the pair and may take them up
+  inside the guides that the clean step gave them. It then routes as the
+  clean step does, takes the obstructions off and writes the trunk wires as
+  FIXED again.
+* First try (12 threads): 30 nets taken off, 29 obstructions, 5 trunk pairs
+  (10 trunk nets) written as ROUTED; 429 markers after the first pass, 106 after
+  the second, then the router stopped on a pin without access point (DRT-1231,
+  ``u_sched/offer_q[11]$_SDFF_PP0_/SE``, net ``net6948``), 661 s.
+* Second try, with ``net6948``'s wire taken off too: running at this commit.

@@ -26,30 +26,27 @@ The fifth attempt is a metal-only ECO on release 1.2's final database
 (`make trunk_eco`, `flow/trunk_eco.py`, *Clock trunks and reserved tracks*).
 It gives every trunk pin a via stack of its own up to M6, joins the stack
 tops with the routing layers set to M6 and M7, routes every signal net again
-around them, except the nets close to their slew limit in release 1.2, and
-repairs the nets whose slew the new route pushed over 95% of the limit.
-Its database (run r8r: r8's `make signoff` route and the repair step run by
-hand, in r5's clone) reaches the rule: the rule script finds 0 trunk-layer,
-0 padding and 0 reserved-track violations, and every team script passes
-on it. Setup stays at +10.2 ps at SS, and hold is +6.5 ps at FF. But its own sign-off
-(`signoff/brenta_smi_eco.toml`) fails on corner-to-corner spacing, with
-33 DRC errors and 121 pairs from the routing check. Each pair involves a net
-that the ECO held as special wires while it routed others. The router
-reported no marker for any of them, and release 1.2, whose routes hold no
-net, has none. The ECO is in `make signoff`, which therefore ends with an
-error, but it is not signed off and it is not a release. No `make signoff`
-from a clean checkout has run with it.
+around them, except the nets close to their slew limit in release 1.2,
+repairs the nets whose slew the new route pushed over 95% of the limit, and
+routes the whole database once more with every net regular and the trunk
+wires written as FIXED (the clean step).
 
-A clean step now follows the repair step: it routes the whole database once
-more with every net regular and the trunk wires written as FIXED, so that the
-router checks corner spacing against every wire without moving a trunk wire
-(*Clock trunks and reserved tracks*, clean step). Run by hand on r8r's
-database (r9c, 12 threads, 1,657 s), the router ended at 0 markers after two
-passes (267 after the first), changed 53 nets' wires and no trunk wire, and
-the rule script passes on its database. Its mode reports give setup +10.2 ps
-and hold +16.5 ps at SS, hold +6.6 ps at FF, and no slew or capacitance
-violator. The team scripts and the ECO's sign-off have not run on r9c, so whether the
-corner-spacing errors are gone is not yet known.
+Run r10 is `make signoff NUM_THREADS=12` of 8b31597 from a clean checkout
+with an empty build folder (3 h 25 min on this machine). It rebuilt every
+database of release 1.2 byte for byte against `runs/r5_hashes.txt`, and
+release 1.2's sign-off gave SIGNOFF PASS again (28 passed). It then ran the
+ECO from `6_final`: 0 router markers in every step, 0 trunk-layer, padding
+and reserved-track violations from the rule script, and every team script
+passes on the ECO's database (skew 50.8 / 39.2 / 34.8 ps at SS / TT / FF,
+16 of 16 chains shift). Timing is unchanged at the worst path: func setup
++10.2 ps at SS, hold +16.5 ps at SS and +6.6 ps at FF. **The ECO's own
+sign-off (`signoff/brenta_smi_eco.toml`) fails** on corner-to-corner spacing,
+with 7 DRC errors in the windows that its deck ran on (33 in r8r) and 35 pairs
+from its routing check (121 in r8r). Every pair has a trunk net in it: the
+router does not check corner spacing against the FIXED trunk wires of the
+clean step, as it did not against the held wires before. So `make signoff`
+ends with an error, the ECO is not a release, and release 1.2 stays the
+release. The figures are in `runs/r10/`.
 
 ![final layout](doc/images/layout.png)
 
@@ -105,7 +102,7 @@ unchanged. The table below names r5. The hashes of r5's databases are in
 | power at the workload, TT | reported | 33.2 mW | r5 sign-off |
 | die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r5 sign-off |
 | SLVT share of cells | 25% or less | 0.40% of 62,697 cells | r5, `scripts/slvt_share.py` |
-| manufacturability rules | 0 violations | **108** trunk-layer wires, no padding or reserved-track violation (0 / 0 / 0 on the trunk ECO's database of r8r, which fails its own sign-off on corner spacing) | r5, `scripts/check_rules.py` |
+| manufacturability rules | 0 violations | **108** trunk-layer wires, no padding or reserved-track violation (0 / 0 / 0 on the trunk ECO's database of r10, which fails its own sign-off on corner spacing) | r5 and r10, `scripts/check_rules.py` |
 | mutants caught | 26 of 30, 14 of 20 | 100% (30 of 30) and 100% of control mutants (20 of 20) | r5 sign-off (28 of 30 at r3c, before the *Age order cases*) |
 | coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r5 sign-off |
 | hand-off views | abstract and models checked | abstract matches the database (pins, keep-out, 1,045 reserved tracks open); models within 6 ps of flat timing without derates (hold at the outputs not modelled); both self-tests fail as they must | r5, `make handoff` |
@@ -161,9 +158,9 @@ commit message.
 | `make test-crossing` | the crossing testbench alone: every set of synchronized signals one edge late, against resets of either domain (about one minute) |
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow` (`eco` ends with the swap stage's `5_vt.odb`); `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
-| `make signoff` | rebuild release 1.2 to GDS through the ECO stage and the threshold-voltage swap stage, run the metal-only trunk ECO on it (`make trunk_eco`), sign off both databases side by side (`signoff/brenta_smi.toml` on `6_final`, `signoff/brenta_smi_eco.toml` on `8_final`), run the team's own scripts on `8_final.odb` and write the hand-off views; it fails unless both sign-off runs end in SIGNOFF PASS and every script passes (release 1.2 alone: 3 h 11 min on 12 threads in r4, 4 h 6 min to the GDS in r5; the trunk ECO about 2 h 10 min in r8 and r8r). Its recipe calls `$(MAKE)`, so `make -n signoff` runs it |
+| `make signoff` | rebuild release 1.2 to GDS through the ECO stage and the threshold-voltage swap stage, run the metal-only trunk ECO on it (`make trunk_eco`), sign off both databases side by side (`signoff/brenta_smi.toml` on `6_final`, `signoff/brenta_smi_eco.toml` on `8_final`), run the team's own scripts on `8_final.odb` and write the hand-off views; it fails unless both sign-off runs end in SIGNOFF PASS and every script passes (release 1.2 alone: 3 h 11 min on 12 threads in r4, 4 h 6 min to the GDS in r5; the whole target 3 h 25 min on 12 threads in r10, on a faster machine). Its recipe calls `$(MAKE)`, so `make -n signoff` runs it |
 | `make handoff` | write the hand-off views from release 1.2's `build/flow/6_final.odb` into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*); `make handoff FINAL=8_final` writes them from the trunk ECO's database, which is not signed off |
-| `make trunk_eco` | the metal-only trunk ECO on `6_final.odb`: the margin listing (`8_0_margins`), stacks, tops and the signal route (`8_1_stacks`, `8_1_tops`, `8_1_signals`, each an OpenROAD session), then the extraction, margin listing and repair of the signal-step database (`8_1_extract`, `8_1_repair_margins`, `8_1_repair`), then extraction, the timing of both modes at SS and FF, and the GDS of `8_final`; in r8 the margins took 140 s, the stacks 687 s, the tops 787 s and the signal route 5,806 s on 12 threads, and the repair step 372 s by hand in r8r |
+| `make trunk_eco` | the metal-only trunk ECO on `6_final.odb`: the margin listing (`8_0_margins`), stacks, tops and the signal route (`8_1_stacks`, `8_1_tops`, `8_1_signals`, each an OpenROAD session), then the extraction, margin listing and repair of the signal-step database (`8_1_extract`, `8_1_repair_margins`, `8_1_repair`), the clean step (`8_1_clean`, `flow/trunk_clean.sh`), then extraction, the timing of both modes at SS and FF, and the GDS of `8_final`; in r10 the margins took 75 s, the stacks 274 s, the tops 292 s, the signal route 2,082 s, the repair step 189 s and the clean step 1,140 s (two tries) on 12 threads |
 | `make signoff-base` | release 1.2 alone: `make finish`, its sign-off, and the scripts and hand-off views on `6_final.odb` |
 
 The project needs the installed `signoff` command, which is the project's
@@ -199,31 +196,23 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   the breaking nets routed again with every other net held, which did not
   converge in its first round.
 - The fifth attempt, the metal-only ECO of `make trunk_eco`, meets the rule
-  on its database (r8r: 0 / 0 / 0, every team script passes) but fails its
-  own sign-off on corner-to-corner spacing: DRC M2.S.6 14 and M3.S.6 19, and
-  121 corner-spacing pairs from the routing check on M2, M3, M4 and M6. Every
-  pair involves a net held as special wires during one of the ECO's routes
-  (trunk nets, margin nets, repaired nets), and the router did not flag any
-  of them. Two ways remain: a last route of the whole database with every net
-  regular, with the trunk nets' guides on M6 and M7 outside their pins'
-  gcells (tried by hand: the first try stopped on a pin without access point,
-  DRT-1231; the third, with that net's wire taken off, ended its first pass
-  at 1 marker and then stopped on a connectivity error, DRT-0206, of one
-  trunk net); or no net held as special
-  wires. Other weaknesses of the stage:
-  - r8r is not one `make` run. Its signal step is r8's `make signoff` (at
-    ee45f35), and its repair step, extraction, GDS, sign-off and scripts ran
-    by hand at 19bec72's code. The sign-off's detailed reports of r8r were
-    lost: a `make -n signoff` ran the recipe and emptied their folder. Its
-    figures come from the run's console summary.
-  - The repair step's first two designs failed on r8's database and were not
-    kept: a double-width rule, and an incremental global route on M4 to M7.
+  on its database (r10, `make signoff` from a clean checkout: 0 / 0 / 0, every
+  team script passes) but fails its own sign-off on corner-to-corner spacing:
+  DRC M2.S.6 1 and M3.S.6 6 in the 57 of 285 windows that the deck ran on, and
+  35 corner-spacing pairs from the routing check (M2 4, M3 24, M4 1, M6 6).
+  Each pair has a trunk net in it; 6 pair two trunk nets. The clean step's
+  route, which ended at 0 markers, took the trunk wires as FIXED, and the
+  router does not report corner spacing against them. Other weaknesses of
+  the stage:
   - The margin hold keeps nets over 75% of a limit, and the repair step takes
     nets over 95%. Both fractions come from the rises seen in r6b and r8
-    (up to 24%). The repair step has run on one database only (five nets).
-  - `make signoff` from a clean checkout with the ECO has not run. On this
-    kind of machine it needs about 6 h 40 min, more than the six hours that a
-    session has before landing.
+    (up to 24%). The repair step has run on one database (five nets, the same
+    in r8r and r10).
+  - The clean step stops on a pin without access point (DRT-1231) on its
+    first try in every run so far, and `flow/trunk_clean.sh` runs it again
+    with that net's wire taken off: one retry costs about 6 minutes in r10.
+  - The repair of the remaining pairs is a probe, not part of the flow
+    (`runs/probes/eco_r10/corners.py`, *Clock trunks and reserved tracks*).
   The trunk rule therefore stays in `signoff/pending` at release 1.2's 108.
 - The last setup misses are repaired after the ECO's route by SLVT swaps
   (five cells in r3c), because the ECO's setup repair is followed by a route
