@@ -760,4 +760,17 @@ the flow.
   (10 trunk nets) written as ROUTED; 429 markers after the first pass, 106 after
   the second, then the router stopped on a pin without access point (DRT-1231,
   ``u_sched/offer_q[11]$_SDFF_PP0_/SE``, net ``net6948``), 661 s.
-* Second try, with ``net6948``'s wire taken off too: running at this commit.
+* Second try, with ``net6948``'s wire taken off too (31 nets, 1,354 s):
+  479 markers after the first pass, 106, 99, 6, 6, then 2 from the sixth pass
+  to the last (the 47th); both are spacing to an obstruction on M2, beside the
+  pins of ``u_dma/_2727_`` and ``net6711``, and go with the obstructions. No
+  net was left without a wire. ``runs/probes/eco_r10/after.sh`` then wrote its
+  GDS and ran the ECO's sign-off with ``--only routing,drc`` on it: **routing
+  PASS (6 of 6) and drc PASS (3 of 3)**, on the same 57 of 285 windows as r10.
+  But the rule script finds 1 trunk-layer wire: ``clknet_3_3_0_clk_core_regs``,
+  3.47 um on M4, one of the ten trunk nets written as ROUTED, which the router
+  took up and routed again partly below M6 (guides steer the router but do not
+  bind it). Excerpts: ``runs/probes/eco_r10/r10k_try2.txt``.
+* Third try: the same, with ``clknet_3_3_0_clk_core_regs`` kept FIXED
+  (``KEEP_FIXED``), so that its pair with ``clknet_4_7__leaf_clk_core_regs`` on M6
+  is left to the other net. Running at this commit.

@@ -141,6 +141,11 @@ elif STEP == "fix":
         if len(nets) == 2 and all(n in trunk_names for n in nets):
             regular.update(nets)
             say(f"  {kind} {layer}: trunk pair {' '.join(nets)} at {box[0]:.3f} {box[1]:.3f}, both written as ROUTED")
+    # trunk nets that stay FIXED all the same (KEEP_FIXED): the router took one of them below M6 in a try before
+    keep_fixed = set(os.environ.get("KEEP_FIXED", "").split())
+    for name in sorted(keep_fixed & regular):
+        say(f"  {name} stays FIXED: a try before took it below M6")
+    regular -= keep_fixed
     for name in sorted(regular):
         net = net_by_name.get(name)
         encode(net, wire_steps(net.getWire()), "ROUTED")
