@@ -180,6 +180,12 @@ elif STEP == "fix":
             odb.dbWire_destroy(iterm.getNet().getWire())
             taken.add(plain(iterm.getNet().getName()))
             say(f"  {plain(iterm.getNet().getName())} taken off: pin {pin} had no access point in a try before")
+    # a trunk pair with one net kept FIXED: an obstruction over the marker moves the other one, as for a signal net
+    for kind, nets, box, layer in markers:
+        if len(nets) == 2 and all(n in trunk_names for n in nets) and len(set(nets) & keep_fixed) == 1:
+            x0, y0, x1, y1 = (int(round(v * dbu)) for v in box)
+            obstructions.append(odb.dbObstruction_create(block, tech.findLayer(layer), x0 - grow, y0 - grow, x1 + grow, y1 + grow))
+            say(f"  {kind} {layer}: trunk pair {' '.join(nets)}, obstruction at {box[0]:.3f} {box[1]:.3f}")
     say(f"{len(taken)} signal nets taken off, {len(obstructions)} obstructions")
     # keep routing off the top edge of the keep-out, as the clean step does
     text = open(f"{BUILD}/objects/die.tcl").read()
