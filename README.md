@@ -212,7 +212,13 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
     first try in every run so far, and `flow/trunk_clean.sh` runs it again
     with that net's wire taken off: one retry costs about 6 minutes in r10.
   - The repair of the remaining pairs is a probe, not part of the flow
-    (`runs/probes/eco_r10/corners.py`, *Clock trunks and reserved tracks*).
+    (`runs/probes/eco_r10/corners.py`, *Clock trunks and reserved tracks*,
+    probe r10k). On a copy of r10's database it parted every pair against a
+    signal net, by taking that net off behind an obstruction and routing it
+    again, and the sign-off's routing and drc checks passed (`--only
+    routing,drc`). But the pairs of two trunk nets were not parted without
+    the router taking one trunk net 3.47 um onto M4. So no database yet has
+    both the rule script and the ECO's sign-off clean.
   The trunk rule therefore stays in `signoff/pending` at release 1.2's 108.
 - The last setup misses are repaired after the ECO's route by SLVT swaps
   (five cells in r3c), because the ECO's setup repair is followed by a route
