@@ -200,7 +200,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   team script passes) but fails its own sign-off on corner-to-corner spacing:
   DRC M2.S.6 1 and M3.S.6 6 in the 57 of 285 windows that the deck ran on, and
   35 corner-spacing pairs from the routing check (M2 4, M3 24, M4 1, M6 6).
-  Each pair has a trunk net in it; 6 pair two trunk nets. The clean step's
+  Each pair has a trunk net in it; 5 pair two trunk nets, all on M6. The clean step's
   route, which ended at 0 markers, took the trunk wires as FIXED, and the
   router does not report corner spacing against them. Other weaknesses of
   the stage:
