@@ -7,10 +7,17 @@
 #   find: writes every trunk wire with path type ROUTED (the database has them FIXED, as the clean step
 #      wrote them, and the router's checks pass over a pair with a fixed net in it), runs the router's
 #      check_drc over the whole die and writes reports/corners_find_<db>.rpt
-#   fix: for each marker of the find report between a trunk net and a signal net, takes the signal
-#      net's wire off and puts an obstruction on the marker's layer over the marker grown by GROW_NM,
-#      then routes as the clean step does (trunk wires FIXED, pin_access, layers M2-M7), takes the
-#      obstructions off and writes 8_final.odb, .def, .v
+#   fix: reads the markers of KINDS (default Corner Spacing) from MARKER_FILES (default the find
+#      report; the tries ran on the sign-off's routing tile reports). For a marker between a trunk net and
+#      another net, takes that net's wire off and puts an obstruction on the marker's layer over the
+#      marker grown by GROW_NM; for a pair of two trunk nets, writes both as ROUTED, but those named in
+#      KEEP_FIXED, and where one of the pair is kept, puts an obstruction over its marker. DESTROY_PINS: pins on which a try
+#      before stopped with DRT-1231, whose nets' wires go too. Then routes as the clean step does (pin_access,
+#      layers M2-M7), takes the obstructions off, writes every trunk wire FIXED again and writes
+#      8_final.odb, .def, .v, also when the router stopped on an error (a weakness of the probe).
+# Kept as the fourth try ran it (only this header was rewritten after the tries). Its wire_steps and
+# encode repeat flow/trunk_eco.py's, which can't be imported, as that script runs its step on import;
+# its keep-out band repeats trunk_eco.py's keepout_band.
 import os
 import re
 import sys
