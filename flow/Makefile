@@ -212,14 +212,17 @@ finish: $(BUILD)/6_final.gds
 # 24% at FF, and 0.75 leaves room for that.
 # TRUNK_ECO_REPAIR: the signal nets with a pin over this fraction of a limit after the signal step
 # are routed again by the repair step, with their global routes moved from M2 and M3 to M4 and M5.
-# The clean step (flow/trunk_clean.sh) then routes the whole database once more with every net
+# The clean step (flow/trunk_retry.sh clean) then routes the whole database once more with every net
 # regular, so that the router applies its corner spacing rule against the wires that the signal and
-# repair steps held as special wires, and writes 8_final.
+# repair steps held as special wires, and writes 8_cleaned. The corners steps find the corner-spacing
+# markers with a trunk net by the router's check of the whole die (corners_find), route the signal
+# nets in them again off the markers (flow/trunk_retry.sh corners), check the whole die again and
+# write 8_final (corners_check).
 TRUNK_ECO_REROUTE ?= all
 TRUNK_ECO_MARGIN ?= 0.75
 TRUNK_ECO_REPAIR ?= 0.95
 export TRUNK_ECO_REROUTE TRUNK_ECO_REPAIR
-TRUNK_ECO_INPUTS := $(FLOW)/trunk_eco.py $(FLOW)/trunk_joints.py $(FLOW)/trunk_clean.sh $(FLOW)/trunk_margins.tcl $(FLOW)/trunks.tcl $(FLOW)/setup.tcl $(FLOW)/modes.tcl \
+TRUNK_ECO_INPUTS := $(FLOW)/trunk_eco.py $(FLOW)/trunk_joints.py $(FLOW)/trunk_retry.sh $(FLOW)/trunk_margins.tcl $(FLOW)/trunks.tcl $(FLOW)/setup.tcl $(FLOW)/modes.tcl \
 	  $(FLOW)/extract.tcl $(ROOT)/scripts/check_rules.py $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc
 $(STAMPS)/trunk_eco: FORCE
 	$(call stamp,$(TRUNK_ECO_INPUTS),$(DROUTE_END_ITER) $(TRUNK_ECO_REROUTE) $(TRUNK_ECO_MARGIN))
@@ -250,7 +253,10 @@ $(BUILD)/8_final.odb: $(BUILD)/8_signals.odb $(STAMPS)/trunk_repair
 	$(call run,8_1_extract,STAGE_DB=$< SPEF=$(BUILD)/8_signals.spef $(OPENROAD) $(FLOW)/extract.tcl)
 	$(call margins,8_1_repair_margins,$<,$(BUILD)/8_signals.spef,$(TRUNK_ECO_REPAIR),8_repair)
 	$(call run,8_1_repair,$(ODB_PYTHON) $(FLOW)/trunk_eco.py repair)
-	$(call run,8_1_clean,$(FLOW)/trunk_clean.sh)
+	$(call run,8_1_clean,$(FLOW)/trunk_retry.sh clean)
+	$(call run,8_1_corners_find,$(ODB_PYTHON) $(FLOW)/trunk_eco.py corners_find)
+	$(call run,8_1_corners,$(FLOW)/trunk_retry.sh corners)
+	$(call run,8_1_corners_check,$(ODB_PYTHON) $(FLOW)/trunk_eco.py corners_check)
 
 $(BUILD)/8_final.spef: $(BUILD)/8_final.odb $(STAMPS)/extract
 	$(call run,8_2_extract,STAGE_DB=$< SPEF=$@ $(OPENROAD) $(FLOW)/extract.tcl)

@@ -29,15 +29,27 @@
 #   clean: on the repair step's database, every net is routed once more as the regular net it is, with
 #      its wire in place, so that the router mends the corner spacing that it does not check against
 #      held wires; the trunk wires first get the joints that the router's connectivity check needs
-#      (flow/trunk_joints.py) and guides on their own gcells. Run by flow/trunk_clean.sh, which retries
-#      after a pin without access point. The final views are written.
-# A step fails on any marker of its route, on a held net whose shapes changed, or on a trunk wire below
-# M6 longer than the rule's 1 um pin allowance.
+#      (flow/trunk_joints.py) and guides on their own gcells. Run by flow/trunk_retry.sh, which retries
+#      after a pin without access point. Writes BUILD/8_cleaned.odb, with the trunk wires FIXED.
+#   corners_find: the router's check of the whole die (check_drc) on the clean step's database, with
+#      the trunk wires read as ROUTED, since the router passes over a pair with a FIXED wire in it (run
+#      r10: 35 corner-spacing pairs with a trunk net at sign-off, after a clean route without markers).
+#   corners: each signal net in a corner-spacing marker of the find with a trunk net is taken off and
+#      routed again, with an obstruction over the marker, every trunk wire FIXED (flow/trunk_retry.sh).
+#      A marker of two trunk nets fails it: the stack step keeps landings on neighbouring tracks apart
+#      (NEIGHBOUR_GAP_UM) so that there are none. Writes BUILD/8_corners.odb.
+#   corners_check: the router's check of the whole die again, which fails on any corner-spacing marker
+#      with a trunk net; the final views are written.
+# A step fails on any marker of its route (the corners step: but those against its own obstructions,
+# which go with them), on a held net whose shapes changed, or on a trunk wire below M6 longer than the
+# rule's 1 um pin allowance.
 #
-#   openroad -python -no_splash -exit flow/trunk_eco.py stacks|tops|signals|repair|clean
-# Reads BUILD/6_final.odb (the repair step BUILD/8_signals.odb, the clean step BUILD/8_repaired.odb);
-# writes BUILD/8_signals.odb (signals), BUILD/8_repaired.odb (repair), BUILD/8_final.odb, .def, .v and
-# _pg.v (clean), the marker reports of the routes and BUILD/reports/8_trunks_<step>.txt. Environment: ROOT, BUILD, NUM_THREADS, DROUTE_END_ITER,
+#   openroad -python -no_splash -exit flow/trunk_eco.py stacks|tops|signals|repair|clean|corners_find|corners|corners_check
+# Reads BUILD/6_final.odb (the repair step BUILD/8_signals.odb, the clean step BUILD/8_repaired.odb,
+# the corners_find and corners steps BUILD/8_cleaned.odb, corners_check BUILD/8_corners.odb); writes
+# BUILD/8_signals.odb (signals), BUILD/8_repaired.odb (repair), BUILD/8_cleaned.odb (clean),
+# BUILD/8_corners.odb (corners), BUILD/8_final.odb, .def, .v and _pg.v (corners_check), the marker
+# reports of the routes and checks and BUILD/reports/8_trunks_<step>.txt. Environment: ROOT, BUILD, NUM_THREADS, DROUTE_END_ITER,
 # TRUNK_ECO_REROUTE (near or all, see REROUTE below) and TRUNK_ECO_REPAIR (for the report).
 
 import bisect
@@ -69,6 +81,15 @@ LANDING_GAP_UM = 0.1
 # track's wire) left its join no way to M7 but past the pad. 0.3 um leaves at least four M7 tracks
 # for the join's via on either side of the top.
 SUPPLY_GAP_UM = 0.3
+# Landings on two neighbouring M6 tracks keep this gap along the track and never overlap there. The
+# layer's corner spacing rule (0.04 um) holds between two such landings when they stand diagonally,
+# and the router reads a landing as a fixed pin shape, against which it does not check that rule: in
+# run r10 the five corner-spacing pairs of two trunk nets were all two landings one track apart, with
+# 0 to 37 nm between their drawn ends (runs/trunks.rst, "Run r10"). A landing's drawn metal lies
+# inside its box but for the M6 enclosure of its via (7 nm past the box at most), and only part of the
+# box may be drawn, so an overlap along the track does not keep two drawn ends from standing
+# diagonally; 0.064 um (one M6 pitch) leaves at least 0.05 um between drawn ends.
+NEIGHBOUR_GAP_UM = 0.064
 # A signal shape closer than this many pitches of its layer to a new trunk shape is routed again
 CLEAR_PITCHES = 2
 # Which signal nets the signals step routes again: "all" (every signal net, with only the trunk nets
@@ -88,6 +109,11 @@ REPAIR_FILES = [f"{BUILD}/objects/8_repair_{mode}_{corner}.txt" for mode in ("fu
 # their pins, which keep their guides and get a guide on every layer up to M5
 LIFT = {"M2": "M4", "M3": "M5"}
 PIN_STACK = ("M1", "M2", "M3", "M4", "M5")
+# The corners steps: the router's own check of the whole die, before and after the corners route,
+# and the obstruction over each corner-spacing marker, the marker grown by this on each side
+CORNERS_FIND_REPORT = f"{BUILD}/reports/8_trunks_corners_find.rpt"
+CORNERS_CHECK_REPORT = f"{BUILD}/reports/8_trunks_corners_check.rpt"
+CORNER_GROW_UM = 0.06
 STACKS_FILE = f"{BUILD}/objects/8_stacks.json"
 TOPS_FILE = f"{BUILD}/objects/8_tops.json"
 
@@ -95,8 +121,11 @@ started = time.time()
 tech_api = Tech()
 design = Design(tech_api)
 # The repair step starts from the signal step's database, the clean step from the repair step's, the
-# others from release 1.2's
-design.readDb({"repair": f"{BUILD}/8_signals.odb", "clean": f"{BUILD}/8_repaired.odb"}.get(STEP, f"{BUILD}/6_final.odb"))
+# corners_find and corners steps from the clean step's, the corners_check step from the corners step's,
+# the others from release 1.2's
+design.readDb({"repair": f"{BUILD}/8_signals.odb", "clean": f"{BUILD}/8_repaired.odb",
+               "corners_find": f"{BUILD}/8_cleaned.odb", "corners": f"{BUILD}/8_cleaned.odb",
+               "corners_check": f"{BUILD}/8_corners.odb"}.get(STEP, f"{BUILD}/6_final.odb"))
 block = design.getBlock()
 tech = block.getTech()
 dbu = block.getDbUnitsPerMicron()
@@ -522,6 +551,65 @@ for net in trunks:
         fail(f"trunk net {net.getName()} has no wire")
 
 
+def plain(name):
+    """A net's name without escapes: the database escapes brackets and hierarchy slashes, the router's
+    marker reports brackets only"""
+    return name.replace("\\", "")
+
+
+trunk_plain = {plain(name) for name in trunk_names}
+net_by_plain = {plain(net.getName()): net for net in block.getNets()}
+
+
+def read_markers(path):
+    """The markers of a router report: (kind, net names without escapes, box in um, layer, whether an
+    obstruction is one of its sources)"""
+    if not os.path.exists(path):
+        fail(f"no marker report {path}")
+    found = []
+    for text in open(path).read().split("violation type: ")[1:]:
+        match = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", text)
+        if match is None:
+            fail(f"{path}: a marker without a box: {text.splitlines()[0]}")
+        sources = text.split("bbox")[0]
+        found.append((text.splitlines()[0].strip(), sorted({plain(name) for name in re.findall(r"net:(\S+)", sources)}),
+                      [float(match.group(i)) for i in range(1, 5)], match.group(5), "obstruction" in sources))
+    return found
+
+
+def trunk_corner_markers(markers):
+    return [m for m in markers if m[0] == "Corner Spacing" and any(name in trunk_plain for name in m[1])]
+
+
+def write_trunk_type(wire_type):
+    for net in trunks:
+        encode(net, [[["path", step[1], wire_type] if step[0] == "path" else step for step in wire_steps(net.getWire())]])
+
+
+def check_corners(report):
+    """The router's check of the whole die (check_drc) with the trunk wires written as ROUTED, since it
+    passes over a pair with a FIXED wire in it; logs the markers by kind and layer and returns the
+    corner-spacing markers with a trunk net. Probe r10k's whole-die check of run r10's database found
+    the same 35 corner-spacing pairs with a trunk net as the ECO's sign-off (runs/trunks.rst). Its other
+    markers, mostly end-of-line rules between signal nets (882 in all there), are not the sign-off's."""
+    write_trunk_type("ROUTED")
+    if os.path.exists(report):
+        os.remove(report)
+    tcl(f"drt::check_drc -output_file {report}")
+    markers = read_markers(report)
+    kinds = {}
+    for kind, nets, box, layer, _ in markers:
+        key = (kind, layer, "with a trunk net" if any(name in trunk_plain for name in nets) else "without")
+        kinds[key] = kinds.get(key, 0) + 1
+    say(f"router's check of the whole die: {len(markers)} markers ({elapsed()})")
+    for key, count in sorted(kinds.items()):
+        say(f"  {key[0]} {key[1]} {key[2]}: {count}")
+    corners = trunk_corner_markers(markers)
+    for kind, nets, box, layer, _ in corners:
+        say(f"  {kind} {layer} {' '.join(nets)} at {box[0]:.3f} {box[1]:.3f}")
+    return corners
+
+
 def scratch():
     """Remove every other regular net and every trunk wire: the trunk nets meet only the cells, the
     supply, the obstructions and the keep-out band"""
@@ -590,6 +678,16 @@ if STEP == "stacks":
             layers = {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
             if not layers <= set(TRUNK_LAYERS):
                 pins.append((net.getName(), bterm))
+    def clear_along(rect, others, gap):
+        """Clear of each other box by at least the gap along the track (x), with no overlap there"""
+        return all(rect[0] >= o[2] + gap or o[0] >= rect[2] + gap for o in others)
+
+    # The tracks one pitch away from each track, above and below
+    neighbours = {track: [m6_tracks[i] for i in (index - 1, index + 1)
+                          if 0 <= i < len(m6_tracks) and abs(m6_tracks[i] - track) <= m6.getPitch()]
+                  for index, track in enumerate(m6_tracks)}
+    neighbour_gap = um(NEIGHBOUR_GAP_UM)
+    far_landings = 0
     landings = {}
     length = um(LANDING_UM)
     gap = um(LANDING_GAP_UM)
@@ -600,12 +698,14 @@ if STEP == "stacks":
         tracks = sorted((t for t in m6_tracks if box.yMin() - m6.getPitch() <= t <= box.yMax() + m6.getPitch()),
                         key=lambda t: (abs(t - cy), t))
         choice = None
-        for shift in (0, -length // 2, length // 2, -length, length):
+        for shift in (0, -length // 2, length // 2, -length, length, -3 * length // 2, 3 * length // 2):
             for track in tracks:
                 rect = (cx + shift - length // 2, track - half_width, cx + shift + length // 2, track + half_width)
                 if rect[0] < die.xMin() or rect[2] > die.xMax():
                     continue
                 if (clear(rect, landings.get(track, []), gap)
+                        and all(clear_along(rect, landings.get(other, []), neighbour_gap)
+                                for other in neighbours.get(track, ()))
                         and clear(rect, supply_by_track.get(track, []), um(SUPPLY_GAP_UM))
                         and clear(rect, obstruction_by_track.get(track, []), m6.getSpacing())):
                     choice = rect
@@ -614,6 +714,8 @@ if STEP == "stacks":
                 break
         if choice is None:
             fail(f"no landing for a pin of {name}")
+        if abs(choice[0] + length // 2 - cx) > length:
+            far_landings += 1
         landings.setdefault(choice[1] + half_width, []).append(choice)
         stack = odb.dbNet_create(block, f"trunk_stack_{index}")
         stack.setSigType("SIGNAL")
@@ -627,7 +729,8 @@ if STEP == "stacks":
         odb.dbBox_create(bpin, m6, *choice)
         bpin.setPlacementStatus("FIRM")
         stacks.append((stack, key, name))
-    say(f"{len(stacks)} trunk pins with a landing ({elapsed()})")
+    say(f"{len(stacks)} trunk pins with a landing, {far_landings} of them over {LANDING_UM * 1.5:.1f} um from "
+        f"the pin's centre ({elapsed()})")
 
     tcl("set_routing_layers -signal M2-M6 -clock M6-M7")
     tcl("global_route")
@@ -834,7 +937,7 @@ elif STEP == "clean":
     #      which are release 1.2's global routes on M2 to M5; its guides become the gcells of its own
     #      wire, layer by layer, so that it stays where its shapes are.
     # A pin that the router finds without an access point (DRT-1231, which stops it) has its net's wire
-    # taken off too: flow/trunk_clean.sh lists such pins in CLEAN_DESTROY_FILE from the log of the try
+    # taken off too: flow/trunk_retry.sh lists such pins in 8_clean_destroy.txt from the log of the try
     # before and runs the step again.
     destroy_file = f"{BUILD}/objects/8_clean_destroy.txt"
     destroy = open(destroy_file).read().split() if os.path.exists(destroy_file) else []
@@ -906,6 +1009,97 @@ elif STEP == "clean":
         fail("a trunk wire below M6 is over the allowance in the final database: "
              f"{' '.join(name for name, found in final_rule.items() if found)}")
 
+    # The corners steps read it
+    tcl(f"write_db {BUILD}/8_cleaned.odb")
+
+elif STEP == "corners_find":
+    # The router's check of the whole die, with the trunk wires read as regular ones (not written back)
+    check_corners(CORNERS_FIND_REPORT)
+
+elif STEP == "corners":
+    # Each corner-spacing marker of the find between a trunk net and a signal net: the signal net's
+    # wire is taken off, and an obstruction on the marker's layer over the marker, grown by
+    # CORNER_GROW_UM, keeps its new route off the corner; the trunk wires stay FIXED, as the clean step
+    # wrote them. A marker of two trunk nets can't be parted here, since the router would take a freed
+    # trunk net below M6 (probe r10k); the stack step's landings keep them apart (NEIGHBOUR_GAP_UM).
+    corners = trunk_corner_markers(read_markers(CORNERS_FIND_REPORT))
+    pairs = [m for m in corners if all(name in trunk_plain for name in m[1])]
+    if pairs:
+        fail(f"{len(pairs)} corner-spacing markers between two trunk nets: " +
+             "; ".join(f"{m[3]} {' '.join(m[1])} at {m[2][0]:.3f} {m[2][1]:.3f}" for m in pairs[:5]))
+    grow = um(CORNER_GROW_UM)
+    obstructions, taken = [], set()
+    for kind, nets, box, layer, _ in corners:
+        others = [name for name in nets if name not in trunk_plain]
+        net = net_by_plain.get(others[0]) if len(others) == 1 else None
+        if net is None or net.isSpecial() or net.getWire() is None:
+            fail(f"{kind} on {layer} at {box[0]:.3f} {box[1]:.3f}: {' '.join(nets) or 'no net'} is not a trunk net "
+                 "and one routed signal net")
+        if others[0] not in taken:
+            odb.dbWire_destroy(net.getWire())
+            taken.add(others[0])
+        x0, y0, x1, y1 = (um(value) for value in box)
+        obstructions.append(odb.dbObstruction_create(block, tech.findLayer(layer), x0 - grow, y0 - grow,
+                                                     x1 + grow, y1 + grow))
+        say(f"  {kind} {layer} at {box[0]:.3f} {box[1]:.3f}: {others[0]} taken off, obstruction over the marker")
+    # A pin that the router found without an access point in a try before (flow/trunk_retry.sh)
+    destroy_file = f"{BUILD}/objects/8_corners_destroy.txt"
+    for name in (open(destroy_file).read().split() if os.path.exists(destroy_file) else []):
+        inst = block.findInst(os.path.dirname(name))
+        iterm = inst.findITerm(os.path.basename(name)) if inst is not None else None
+        if iterm is None or iterm.getNet() is None or iterm.getNet().getWire() is None:
+            fail(f"{destroy_file}: no routed pin {name}")
+        if iterm.getNet().getName() in trunk_names:
+            fail(f"{destroy_file}: {name} is a trunk pin")
+        say(f"wire of {iterm.getNet().getName()} taken off: pin {name} had no access point in a try before")
+        taken.add(plain(iterm.getNet().getName()))
+        odb.dbWire_destroy(iterm.getNet().getWire())
+    say(f"{len(corners)} corner-spacing markers with a trunk net: {len(taken)} signal nets taken off, "
+        f"{len(obstructions)} obstructions ({elapsed()})")
+    before = {net.getName(): signature(net.getWire()) for net in block.getNets()
+              if not net.isSpecial() and net.getWire() is not None}
+    if taken:
+        # as in the clean step: the pin access step sets the access points that the held routes lost
+        tcl("pin_access")
+        band = keepout_band()
+        tcl("set_routing_layers -signal M2-M7 -clock M6-M7")
+        route("corners")
+        for obstruction in obstructions + band:
+            odb.dbObstruction_destroy(obstruction)
+        # A marker against an obstruction goes with it; any other fails the step
+        markers = read_markers(f"{BUILD}/reports/8_trunks_corners_drc.rpt")
+        against = [m for m in markers if m[4]]
+        left = [m for m in markers if not m[4]]
+        say(f"signal nets routed again: {len(markers)} markers, {len(against)} of them against an obstruction "
+            f"that is taken off ({elapsed()})")
+        for kind, nets, box, layer, _ in against:
+            say(f"  {kind} {layer} at {box[0]:.3f} {box[1]:.3f} against an obstruction: {' '.join(nets)}")
+        if left:
+            fail(f"{len(left)} markers after the corners route, on "
+                 f"{' '.join(sorted({name for m in left for name in m[1]})[:10])}")
+        unrouted = [name for name in taken if net_by_plain[name].getWire() is None]
+        if unrouted:
+            fail(f"{len(unrouted)} nets left without a wire: {' '.join(unrouted[:5])}")
+        changed = [name for name, shapes in before.items() if signature(block.findNet(name).getWire()) != shapes]
+        trunk_changed = [name for name in changed if name in trunk_names]
+        say(f"nets whose wire the corners route changed besides those taken off: {len(changed)}")
+        if trunk_changed:
+            fail(f"the corners route changed trunk wires: {' '.join(trunk_changed[:10])}")
+    # The corners_check step reads it
+    tcl(f"write_db {BUILD}/8_corners.odb")
+
+elif STEP == "corners_check":
+    # The router's check of the whole die again: no corner-spacing marker with a trunk net may be left
+    corners = check_corners(CORNERS_CHECK_REPORT)
+    if corners:
+        fail(f"{len(corners)} corner-spacing markers with a trunk net after the corners route: " +
+             "; ".join(f"{m[3]} {' '.join(m[1])} at {m[2][0]:.3f} {m[2][1]:.3f}" for m in corners[:5]))
+    write_trunk_type("FIXED")
+    say("trunk wires written as FIXED again, as the clean step wrote them")
+    final_rule = {net.getName(): rule_wires(net.getWire()) for net in trunks}
+    say(f"trunk wires below M6 over {PIN_ACCESS_UM} um in the final database: {sum(len(v) for v in final_rule.values())}")
+    if any(final_rule.values()):
+        fail("a trunk wire below M6 is over the allowance in the final database")
     # Write the final views; the netlist must equal release 1.2's
     tcl(f"write_db {BUILD}/8_final.odb")
     tcl(f"write_def {BUILD}/8_final.def")
