@@ -61,8 +61,7 @@ finish:
 	$(MAKE) -C flow finish
 
 # Write the hand-off views from the final database into build/handoff, with their checks
-# (release 1.2's database, 6_final, until the trunk ECO's is signed off; FINAL=8_final writes them from
-# the ECO's)
+# (the trunk ECO's database, 8_final, release 1.3; FINAL=6_final writes them from release 1.2's)
 handoff:
 	$(MAKE) -C flow handoff
 

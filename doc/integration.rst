@@ -10,7 +10,11 @@ interface*, and the design and layout in *Brenta-SMI specification*. This
 guide covers what you need to place the block in a tile, connect it and time
 it.
 
-This guide describes release 1.2, the frozen RTL as routed by run r4 (the
+Release 1.3 (run r11, ``make signoff`` of b145350) is release 1.2 with every
+clock-trunk wire moved onto M6 and M7 by a metal-only ECO, and is signed off:
+its own sign-off passes and the trunk rule is met. Cells, pins, ports, netlist
+and abstract are release 1.2's, so what follows holds for both. This guide
+first described release 1.2, the frozen RTL as routed by run r4 (the
 ``make signoff`` of commit bbfefab from an empty build folder, which rebuilt
 release 1.1's databases byte for byte) and passed by the sign-off again in run
 r4b at 4f167cd (see the README). Sign-off passes in both modes at SS, TT and
@@ -24,18 +28,18 @@ the same figures.
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final database of release 1.2
-(``build/flow/6_final.odb`` and ``6_final.gds``) into ``build/handoff/`` and
-then runs the checks on them. It takes about 15 minutes on four threads. Every
-view in the table below comes from that database. ``make handoff
-FINAL=8_final`` writes the same views from the database of the metal-only
-trunk ECO (``8_final.odb``, ``8_final.gds``), which would be release 1.3. That
-database meets the trunk rule and passes the team's scripts (run r8r), but it
-fails its own sign-off on corner-to-corner spacing (see the README), so its
-views are not for integration, and ``make signoff`` writes the views of
-release 1.2. The ECO changes wires and vias only, so the two databases have
+``make handoff`` writes every view from the final database of release 1.3,
+the trunk ECO's (``build/flow/8_final.odb`` and ``8_final.gds``), into
+``build/handoff/`` and then runs the checks on them. It takes about 15
+minutes on four threads. In run r11 the views of that database were written
+so (``make -C flow handoff FINAL=8_final`` into a folder of its own) and the
+LEF check and the model check passed (every modelled group within 6.0 ps of
+flat timing without derates); ``make handoff FINAL=6_final`` writes the views
+of release 1.2. The ECO changes wires and vias only, so the two databases have
 the same abstract outline, pins, netlist and ports; their parasitics, timing
-models and GDS differ.
+models and GDS differ. The figures in this guide are release 1.2's (r4b)
+unless marked otherwise; the sign-off figures of release 1.3 are in the
+README (run r11).
 
 ====================================  ==============================================================
 file                                  contents and use

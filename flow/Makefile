@@ -269,9 +269,9 @@ trunk_eco: $(BUILD)/8_final.gds $(BUILD)/8_final.spef
 
 # Hand-off views
 # Every view is written again from the final database on each call. The database is no prerequisite,
-# because make would otherwise rebuild the whole flow behind it. The final database is release 1.2's
-# (6_final) until the trunk ECO's is signed off; FINAL=8_final writes the views of the ECO's database.
-FINAL ?= 6_final
+# because make would otherwise rebuild the whole flow behind it. The final database is the trunk ECO's
+# (8_final, release 1.3, signed off in run r11); FINAL=6_final writes the views of release 1.2.
+FINAL ?= 8_final
 FINAL_DB := $(BUILD)/$(FINAL).odb
 HANDOFF ?= $(ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF)/work

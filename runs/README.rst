@@ -34,7 +34,7 @@ Records of the runs that decided something are in this folder, one file each:
 figures of both configurations since r3c, the first run that passed, which r4
 and r4b wrote again unchanged (*Routing closure runs*); run r10's ``make
 signoff`` added the layout figures of both (``brenta_smi``: release 1.2;
-``brenta_smi_eco``: the trunk ECO's database, which failed its sign-off). ``r5_hashes.txt`` holds the
+``brenta_smi_eco``: the trunk ECO's database, which failed its sign-off), and run r11's wrote the ECO's figures again from release 1.3's database, which passed. ``r5_hashes.txt`` holds the
 sha256 of r5's databases, written by the command that its header names, for
 comparing a later run byte for byte. The probes under ``probes/`` are the scripts of the
 trunk-layer experiments in *Clock trunks and reserved tracks*; they are not

@@ -23,11 +23,11 @@ brenta_smi_eco,core_area_um2,26713.6
 brenta_smi_eco,die_area_um2,27430.6
 brenta_smi_eco,excepted_endpoints,6588
 brenta_smi_eco,exceptions,22
-brenta_smi_eco,hold_slack_ns,0.00656
+brenta_smi_eco,hold_slack_ns,0.006324
 brenta_smi_eco,max_delays_ns,11.176
 brenta_smi_eco,period_ns,1.176
-brenta_smi_eco,power_mw,33.1887
-brenta_smi_eco,setup_slack_ns,0.010201
+brenta_smi_eco,power_mw,33.1859
+brenta_smi_eco,setup_slack_ns,0.011096
 brenta_smi_eco,synth_cells,51099
 brenta_smi_eco,timed_endpoints,46894
-brenta_smi_eco,wire_length_um,553552
+brenta_smi_eco,wire_length_um,553467

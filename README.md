@@ -9,44 +9,32 @@ through the same banks, and the descriptors are written over APB on their own
 clock. The block is flat (`brenta_smi`), in ASAP7, at 850 MHz (1.176 ns) at
 the SS corner, with eight `fakeram_256x64` macros and about 51,000 cells.
 
-**Not signed off: SIGNOFF PASS at runs r4b and r5, with the trunk-layer
-rule missed.** The frozen RTL is routed to GDS with zero router markers, and the
-whole sign-off (`signoff run signoff/brenta_smi.toml --record`) gives
-SIGNOFF PASS with 28 checks passed, in both modes at SS, TT and FF. `make
-signoff` from an empty build folder (run r4) rebuilds the same databases
-byte for byte, and on another machine (run r5) gives the same figures. One of the team's own rules is not met: the manufacturability
-script finds 108 clock-trunk wires on M2 to M5, where the trunks must route
-on M6 and M7 only. It stands in the pending list of sign-off
-(`signoff/pending`) with its figure and cause, after five attempts, and
-every other team script passes. The design counts as signed off only when
-the sign-off passes and every one of the team's scripts passes too, so it is
-not signed off yet, and release 1.2 stays the release.
+**Release 1.3: SIGNOFF PASS on the trunk ECO's database, run r11 (`make
+signoff` of b145350 from a clean checkout).** Release 1.3 is release 1.2's
+layout with a metal-only ECO that puts every clock-trunk wire on M6 and M7
+(`make trunk_eco`, `flow/trunk_eco.py`, *Clock trunks and reserved tracks*):
+no cell, pin or port changes, only wires and vias. The ECO's own sign-off
+configuration (`signoff/brenta_smi_eco.toml`, which includes the locked
+limits unchanged and freezes the netlist, placement, clock tree, ports and
+outline to release 1.2's) gives **SIGNOFF PASS with 29 checks passed** in
+both modes at SS, TT and FF, and release 1.2's own sign-off passes again in
+the same run. The team's scripts on the ECO's `8_final.odb` are listed under
+*Status* with their figures; the rule script's trunk-layer count there is
+the one figure that release 1.2 missed (108).
 
-The fifth attempt is a metal-only ECO on release 1.2's final database
-(`make trunk_eco`, `flow/trunk_eco.py`, *Clock trunks and reserved tracks*).
-It gives every trunk pin a via stack of its own up to M6, joins the stack
-tops with the routing layers set to M6 and M7, routes every signal net again
-around them, except the nets close to their slew limit in release 1.2,
-repairs the nets whose slew the new route pushed over 95% of the limit, and
-routes the whole database once more with every net regular and the trunk
-wires written as FIXED (the clean step).
-
-Run r10 is `make signoff NUM_THREADS=12` of 8b31597 from a clean checkout
-with an empty build folder (3 h 25 min on this machine). It rebuilt every
-database of release 1.2 byte for byte against `runs/r5_hashes.txt`, and
-release 1.2's sign-off gave SIGNOFF PASS again (28 passed). It then ran the
-ECO from `6_final`: 0 router markers in every step, 0 trunk-layer, padding
-and reserved-track violations from the rule script, and every team script
-passes on the ECO's database (skew 50.8 / 39.2 / 34.8 ps at SS / TT / FF,
-16 of 16 chains shift). Timing is unchanged at the worst path: func setup
-+10.2 ps at SS, hold +16.5 ps at SS and +6.6 ps at FF. **The ECO's own
-sign-off (`signoff/brenta_smi_eco.toml`) fails** on corner-to-corner spacing,
-with 7 DRC errors in the windows that its deck ran on (33 in r8r) and 35 pairs
-from its routing check (121 in r8r). Every pair has a trunk net in it: the
-router does not check corner spacing against the FIXED trunk wires of the
-clean step, as it did not against the held wires before. So `make signoff`
-ends with an error, the ECO is not a release, and release 1.2 stays the
-release. The figures are in `runs/r10/`.
+Run r11 is `make signoff NUM_THREADS=12` of b145350 in a new clone with an
+empty build folder. It rebuilt every database of release 1.2 byte for byte
+against `runs/r5_hashes.txt`, then ran the ECO from `6_final`: a via stack
+of its own at each of 1,859 trunk pins, with the stack landings on
+neighbouring M6 tracks kept 0.064 um apart along the track; the stack tops
+joined with the routing layers set to M6 and M7; every signal net routed
+again around them but the nets close to their slew limit in release 1.2; a
+repair of the nets pushed over 95% of a limit; a clean route of every net
+with the trunk wires FIXED; and the corners steps, which find the
+corner-spacing pairs with a trunk net by the router's check of the whole
+die (31 in r11, none of two trunk nets), route the signal nets in them again
+behind obstructions, and check the whole die again (0 left). The figures are
+in `runs/r11/`.
 
 ![final layout](doc/images/layout.png)
 
@@ -59,6 +47,23 @@ windows, write buffers and address generators in the north band, and the DMA
 buffers (brown) below the row.
 
 ## Status
+
+Run r11 (`make signoff NUM_THREADS=12` of b145350 from a clean checkout, 01:26
+to the end of the sign-off runs at about 05:35 on this machine) is the run of
+release 1.3. The nine databases of `runs/r5_hashes.txt` equal r5's byte for
+byte (`runs/r11/r5_hashes_check.txt`). The trunk ECO ran from `6_final`
+with 0 markers in every route but the corners route, whose 8 markers were
+all against its own obstructions, which go after it; the corners check found
+0 corner-spacing markers with a trunk net; the netlists equal release 1.2's.
+Both sign-off runs end in SIGNOFF PASS: the ECO's (29 passed) and release
+1.2's (28 passed). On `8_final.odb` the rule script reports 0 / 0 / 0 and
+the team's scripts pass (`runs/r11/scripts.txt`). Stage times and the ECO's
+lines are in `runs/r11/`, and the fifth attempt's last section of *Clock
+trunks and reserved tracks* ("Run r11") has the whole account. The table below
+names r11 for the figures of the ECO's database and r5 for those that only
+release 1.2's runs measured and the ECO does not touch.
+
+The paragraphs that follow are the record of release 1.2's runs.
 
 Run r4 is `make signoff` of commit bbfefab in a new clone with an empty
 build folder, on 12 threads (*Routing closure runs*). It rebuilt the design
@@ -92,21 +97,30 @@ unchanged. The table below names r5. The hashes of r5's databases are in
 | words per cycle, random indirect | 3.5 or more | 5.09 | r5 sign-off, bench `test=workload` |
 | read latency | 6 cycles or fewer | 5 | r5 sign-off, bench `test=workload` |
 | cells at synthesis | about 50,000 | 51,099 | r5, `1_synth` |
-| setup, func and shift, SS / TT / FF | 0 or better | +10.2 / +181.0 / +250.7 ps (func) | r5 sign-off |
-| hold, func and shift, SS / TT / FF | 0 or better | +18.0 / +12.8 / +7.9 ps | r5 sign-off |
+| setup, func and shift, SS / TT / FF | 0 or better | +11.1 / +183.3 / +249.7 ps (func; release 1.2: +10.2 / +181.0 / +250.7) | r11 sign-off of the ECO (b145350) |
+| hold, func and shift, SS / TT / FF | 0 or better | +17.9 / +12.3 / +6.3 ps (release 1.2: +18.0 / +12.8 / +7.9) | r11 sign-off of the ECO (b145350) |
 | clk_core skew, registers and macro clocks | 80 ps | 55.5 ps (sign-off); 65.9 / 49.3 / 39.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r5 |
 | scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains, four-state check pass | r5, `make scripts` |
-| clock slew | 60 ps | 41.4 ps | r5 sign-off |
-| router markers, DRC, LVS | none | 0 router markers; DRC and LVS pass | r5 sign-off |
-| static IR drop on VDD | 3% | 1.181% (8.3 mV) | r5 sign-off |
-| power at the workload, TT | reported | 33.2 mW | r5 sign-off |
+| clock slew | 60 ps | 41.4 ps | r11 sign-off of the ECO (b145350) |
+| router markers, DRC, LVS | none | 0 router markers; DRC (57 of 285 windows, the deck's default draw) and LVS pass | r11 sign-off of the ECO (b145350) |
+| static IR drop on VDD | 3% | 1.187% (8.3 mV) | r11 sign-off of the ECO (b145350) |
+| power at the workload, TT | reported | 33.2 mW | r11 sign-off of the ECO (b145350) |
 | die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r5 sign-off |
 | SLVT share of cells | 25% or less | 0.40% of 62,697 cells | r5, `scripts/slvt_share.py` |
-| manufacturability rules | 0 violations | **108** trunk-layer wires, no padding or reserved-track violation (0 / 0 / 0 on the trunk ECO's database of r10, which fails its own sign-off on corner spacing) | r5 and r10, `scripts/check_rules.py` |
+| manufacturability rules | 0 violations | 0 trunk-layer, 0 padding and 0 reserved-track violations on the ECO's database (release 1.2: 108 trunk-layer wires) | r11, `scripts/check_rules.py` in `make signoff` |
 | mutants caught | 26 of 30, 14 of 20 | 100% (30 of 30) and 100% of control mutants (20 of 20) | r5 sign-off (28 of 30 at r3c, before the *Age order cases*) |
 | coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r5 sign-off |
 | hand-off views | abstract and models checked | abstract matches the database (pins, keep-out, 1,045 reserved tracks open); models within 6 ps of flat timing without derates (hold at the outputs not modelled); both self-tests fail as they must | r5, `make handoff` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | r5 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) on the ECO's database; release 1.2's SIGNOFF PASS (28 passed) in the same run | r11 (b145350) |
+
+## Release 1.3
+
+Release 1.3 is the trunk ECO's database of run r11 (`build/flow/8_final.odb`
+and `8_final.gds`): release 1.2's cells, pins, ports and netlist, with every
+clock-trunk wire on M6 and M7. Its own sign-off (`signoff/brenta_smi_eco.toml`)
+gives SIGNOFF PASS with 29 checks passed, the rule script 0 / 0 / 0, and
+every team script passes on it. `make signoff` rebuilds it from an empty build
+folder and `make handoff` writes its views (*Brenta-SMI integration guide*).
 
 ## Release 1.2
 
@@ -117,7 +131,7 @@ r4b's database, `signoff run signoff/brenta_smi.toml --release` (with its own
 `runs/signoff.csv` among them, and on r5's database, with the sign-off
 command at version 1.6d, it gave the same verdict (29 passed). It is not signed off, because the team's
 trunk-layer rule is missed (108 wires, see below). That rule is not judged by
-the sign-off command, and it stays in the pending list. You should know that
+the sign-off command; it stood in the pending list until release 1.3. You should know that
 some clock-trunk wires run on M2 to M5 near their pins. `make signoff`
 rebuilds the release and writes the hand-off views into `build/handoff`
 (abstract LEF, port timing models at SS and FF, netlists, SPEF, SDC of both
@@ -159,8 +173,8 @@ commit message.
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow` (`eco` ends with the swap stage's `5_vt.odb`); `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
 | `make signoff` | rebuild release 1.2 to GDS through the ECO stage and the threshold-voltage swap stage, run the metal-only trunk ECO on it (`make trunk_eco`), sign off both databases side by side (`signoff/brenta_smi.toml` on `6_final`, `signoff/brenta_smi_eco.toml` on `8_final`), run the team's own scripts on `8_final.odb` and write the hand-off views; it fails unless both sign-off runs end in SIGNOFF PASS and every script passes (release 1.2 alone: 3 h 11 min on 12 threads in r4, 4 h 6 min to the GDS in r5; the whole target 3 h 25 min on 12 threads in r10, on a faster machine). Its recipe calls `$(MAKE)`, so `make -n signoff` runs it |
-| `make handoff` | write the hand-off views from release 1.2's `build/flow/6_final.odb` into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*); `make handoff FINAL=8_final` writes them from the trunk ECO's database, which is not signed off |
-| `make trunk_eco` | the metal-only trunk ECO on `6_final.odb`: the margin listing (`8_0_margins`), stacks, tops and the signal route (`8_1_stacks`, `8_1_tops`, `8_1_signals`, each an OpenROAD session), then the extraction, margin listing and repair of the signal-step database (`8_1_extract`, `8_1_repair_margins`, `8_1_repair`), the clean step (`8_1_clean`, `flow/trunk_clean.sh`), then extraction, the timing of both modes at SS and FF, and the GDS of `8_final`; in r10 the margins took 75 s, the stacks 274 s, the tops 292 s, the signal route 2,082 s, the repair step 189 s and the clean step 1,140 s (two tries) on 12 threads |
+| `make handoff` | write the hand-off views from the trunk ECO's `build/flow/8_final.odb` (release 1.3) into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*); `make handoff FINAL=6_final` writes them from release 1.2's database. In r11 the views of `8_final` were written by `make -C flow handoff FINAL=8_final` into a folder of their own, beside the sign-off runs, and passed their checks; `make signoff` of b145350 itself still wrote release 1.2's, its default then |
+| `make trunk_eco` | the metal-only trunk ECO on `6_final.odb`: the margin listing (`8_0_margins`), stacks, tops and the signal route (`8_1_stacks`, `8_1_tops`, `8_1_signals`, each an OpenROAD session), then the extraction, margin listing and repair of the signal-step database (`8_1_extract`, `8_1_repair_margins`, `8_1_repair`), the clean step (`8_1_clean`, `flow/trunk_retry.sh clean`), the corners steps (`8_1_corners_find`, `8_1_corners` by `flow/trunk_retry.sh corners`, `8_1_corners_check`: the router's whole-die check, the signal nets of corner pairs with a trunk net routed again, and the check again), then extraction, the timing of both modes at SS and FF, and the GDS of `8_final`; in r10 the margins took 75 s, the stacks 274 s, the tops 292 s, the signal route 2,082 s, the repair step 189 s and the clean step 1,140 s (two tries) on 12 threads |
 | `make signoff-base` | release 1.2 alone: `make finish`, its sign-off, and the scripts and hand-off views on `6_final.odb` |
 
 The project needs the installed `signoff` command, which is the project's
@@ -196,30 +210,26 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   the breaking nets routed again with every other net held, which did not
   converge in its first round.
 - The fifth attempt, the metal-only ECO of `make trunk_eco`, meets the rule
-  on its database (r10, `make signoff` from a clean checkout: 0 / 0 / 0, every
-  team script passes) but fails its own sign-off on corner-to-corner spacing:
-  DRC M2.S.6 1 and M3.S.6 6 in the 57 of 285 windows that the deck ran on, and
-  35 corner-spacing pairs from the routing check (M2 4, M3 24, M4 1, M6 6).
-  Each pair has a trunk net in it; 5 pair two trunk nets, all on M6. The clean step's
-  route, which ended at 0 markers, took the trunk wires as FIXED, and the
-  router does not report corner spacing against them. Other weaknesses of
-  the stage:
+  and passes its own sign-off in r11 (release 1.3); the rule's row has left
+  `signoff/pending`. Weaknesses of the stage:
   - The margin hold keeps nets over 75% of a limit, and the repair step takes
     nets over 95%. Both fractions come from the rises seen in r6b and r8
-    (up to 24%). The repair step has run on one database (five nets, the same
-    in r8r and r10).
-  - The clean step stops on a pin without access point (DRT-1231) on its
-    first try in every run so far, and `flow/trunk_clean.sh` runs it again
-    with that net's wire taken off: one retry costs about 6 minutes in r10.
-  - The repair of the remaining pairs is a probe, not part of the flow
-    (`runs/probes/eco_r10/corners.py`, *Clock trunks and reserved tracks*,
-    probe r10k). On a copy of r10's database it parted every pair against a
-    signal net, by taking that net off behind an obstruction and routing it
-    again, and the sign-off's routing and drc checks passed (`--only
-    routing,drc`). But the pairs of two trunk nets were not parted without
-    the router taking one trunk net 3.47 um onto M4. So no database yet has
-    both the rule script and the ECO's sign-off clean.
-  The trunk rule therefore stays in `signoff/pending` at release 1.2's 108.
+    (up to 24%). The repair step has run on three databases (five nets in r8r
+    and r10, four in r11).
+  - The clean and corners routes stop on a pin without access point
+    (DRT-1231), and `flow/trunk_retry.sh` runs them again with that net's
+    wire taken off: in r11 the clean step took three tries (1,697 s) and the
+    corners step two (3,506 s). The same pins came back from run to run
+    (`u_sched/prior_q[0][134]$_DFFE_PP_/SI`, `u_sched/offer_q[11]$_SDFF_PP0_/SE`),
+    and four tries is the limit.
+  - The corners steps judge corner spacing by the router's whole-die check,
+    which found the sign-off's 35 pairs exactly on r10's database; the
+    sign-off's DRC deck runs on 57 of the die's 285 windows by default, so
+    the rest of the die is covered for corner spacing with a trunk net by the
+    router's check alone. The whole-die check takes about 32 GB.
+  - The landings' gap on neighbouring tracks (0.064 um) was chosen from the
+    five pairs of r10 and the layer's 0.04 um rule; it has been run on one
+    design.
 - The last setup misses are repaired after the ECO's route by SLVT swaps
   (five cells in r3c), because the ECO's setup repair is followed by a route
   of every wire that moved its worst path by 3.1 ps in r2 and 14.9 ps in r3.
