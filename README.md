@@ -99,14 +99,14 @@ unchanged. The table below names r5. The hashes of r5's databases are in
 | cells at synthesis | about 50,000 | 51,099 | r5, `1_synth` |
 | setup, func and shift, SS / TT / FF | 0 or better | +11.1 / +183.3 / +249.7 ps (func; release 1.2: +10.2 / +181.0 / +250.7) | r11 sign-off of the ECO (b145350) |
 | hold, func and shift, SS / TT / FF | 0 or better | +17.9 / +12.3 / +6.3 ps (release 1.2: +18.0 / +12.8 / +7.9) | r11 sign-off of the ECO (b145350) |
-| clk_core skew, registers and macro clocks | 80 ps | 55.5 ps (sign-off); 65.9 / 49.3 / 39.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r5 |
-| scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains, four-state check pass | r5, `make scripts` |
+| clk_core skew, registers and macro clocks | 80 ps | 50.5 ps (sign-off); 51.1 / 39.8 / 35.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r11, on the ECO's database (b145350) |
+| scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains, four-state check pass, both bad-input cases caught | r11, `make scripts` on `8_final.odb` |
 | clock slew | 60 ps | 41.4 ps | r11 sign-off of the ECO (b145350) |
 | router markers, DRC, LVS | none | 0 router markers; DRC (57 of 285 windows, the deck's default draw) and LVS pass | r11 sign-off of the ECO (b145350) |
 | static IR drop on VDD | 3% | 1.187% (8.3 mV) | r11 sign-off of the ECO (b145350) |
 | power at the workload, TT | reported | 33.2 mW | r11 sign-off of the ECO (b145350) |
 | die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r5 sign-off |
-| SLVT share of cells | 25% or less | 0.40% of 62,697 cells | r5, `scripts/slvt_share.py` |
+| SLVT share of cells | 25% or less | 0.40% of 62,697 cells | r11, `scripts/slvt_share.py` on `8_final.odb` |
 | manufacturability rules | 0 violations | 0 trunk-layer, 0 padding and 0 reserved-track violations on the ECO's database (release 1.2: 108 trunk-layer wires) | r11, `scripts/check_rules.py` in `make signoff` |
 | mutants caught | 26 of 30, 14 of 20 | 100% (30 of 30) and 100% of control mutants (20 of 20) | r5 sign-off (28 of 30 at r3c, before the *Age order cases*) |
 | coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r5 sign-off |
