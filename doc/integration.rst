@@ -10,20 +10,14 @@ interface*, and the design and layout in *Brenta-SMI specification*. This
 guide covers what you need to place the block in a tile, connect it and time
 it.
 
-Release 1.3 (run r11, ``make signoff`` of b145350) is release 1.2 with every
-clock-trunk wire moved onto M6 and M7 by a metal-only ECO, and is signed off:
-its own sign-off passes and the trunk rule is met. Cells, pins, ports, netlist
-and abstract are release 1.2's, so what follows holds for both. This guide
-first described release 1.2, the frozen RTL as routed by run r4 (the
-``make signoff`` of commit bbfefab from an empty build folder, which rebuilt
-release 1.1's databases byte for byte) and passed by the sign-off again in run
-r4b at 4f167cd (see the README). Sign-off passes in both modes at SS, TT and
-FF. The team's own rule that clock trunks route on M6 and M7 only is not met,
-so the block is not signed off: 108 trunk wires run on M2 to M5, most of them
-within a few micrometres of a clock buffer's pin. The figures below are r4b's,
-which equal r3c's, unless marked otherwise. Run r5, the ``make signoff`` of
-ee5d031 (the same flow) from an empty build folder on another machine, gave
-the same figures.
+Release 1.3 is the release that is handed off. It is the final database of
+run r11 (``make signoff`` of b145350 from an empty build folder): release
+1.2's cells, pins, ports and netlist, with every clock-trunk wire moved onto
+M6 and M7 by a metal-only ECO. Its sign-off gives SIGNOFF PASS (29 checks
+passed) in both modes at SS, TT and FF, and the team's own scripts pass on it,
+the manufacturability rule script with 0 violations. The abstract, pins and
+netlist are release 1.2's, so the port timing and latency figures in this
+guide, which run r4b measured on release 1.2, are marked as r4b's.
 
 Hand-off views
 --------------
@@ -290,17 +284,18 @@ In functional mode, tie ``scan_en`` and ``test_mode`` low.
 Status at hand-off
 ------------------
 
-The table lists what the hand-off views have been checked against. Any item
-that is not signed off stays listed with its best figure and cause in the
-project's pending list.
+The table lists what release 1.3 and its hand-off views have been checked
+against. The project's pending list is empty.
 
 ==============================================  ===================================================
 item                                            state
 ==============================================  ===================================================
-routing and GDS                                 r4b: routed, 0 router markers, DRC and LVS pass
-sign-off run at every corner and mode           r4b: SIGNOFF PASS, and with --release too
-manufacturability rule script, zero violations  r4b: 108 trunk-layer violations (open)
-static IR drop                                  r4b: 8.3 mV (1.18%), fed along every M9 strap
-abstract LEF                                    r4b: checked against the database, pass
-Liberty models at SS and FF                     r4b: within 6 ps of flat timing in a tile, pass
+routing and GDS                                 r11: 0 router markers, DRC and LVS pass
+sign-off run at every corner and mode           r11: SIGNOFF PASS (29 passed)
+setup and hold, func, SS / TT / FF              r11: setup +11.1 / +183.3 / +249.7 ps, hold
+                                                +17.9 / +12.3 / +6.3 ps
+manufacturability rule script, zero violations  r11: 0 trunk-layer, 0 padding and 0 reserved-track
+static IR drop                                  r11: 8.3 mV (1.187%), fed along every M9 strap
+abstract LEF                                    r11: checked against the database, pass
+Liberty models at SS and FF                     r11: within 6.0 ps of flat timing in a tile, pass
 ==============================================  ===================================================

@@ -13,7 +13,7 @@ Conventions
 
 * Every handshake is valid/ready. A transfer happens on a rising edge of the
   port's clock at which both valid and ready are high. Valid never waits for
-  ready. Data is held while valid is high and ready is low.
+  ready. Once valid is high, it stays high with its data until the transfer.
 * A *word* is 64 bits. A *line* is 512 bits, the eight words of one row.
 * Word address ``A[10:0]`` selects bank ``A[2:0]`` and row ``A[10:3]``. Line
   bits ``[64b+63:64b]`` are bank b's word of the row, so the word at address
@@ -91,10 +91,14 @@ layout, so ``scan_out`` is constant 0 in the RTL. Chain 15 holds the pclk domain
 and chains 0 to 14 hold the clk_core domain. Hold ``scan_en`` and ``test_mode``
 low in functional mode.
 
+The clk_core period must be less than one third of the pclk period.
+
 APB registers
 -------------
 
-Every register is 32 bits. Bits not listed read as 0 and ignore writes.
+Every register is 32 bits. Bits not listed read as 0 and ignore writes. A
+write to a read-only register or field completes without ``pslverr`` and
+changes nothing.
 ``pready`` is high in every access phase outside the APB reset, so every access
 takes two pclk cycles. An access to an address that is not listed is refused
 with ``pslverr`` and reads 0.
@@ -159,6 +163,9 @@ not set. The consumer sets its DONE bit when it ends.
 A stream ends when its last word has been taken at its read port (read
 stream), taken by its consumer (source), or written into its bank (write
 stream). DONE is then set, and ``irq`` rises if IRQ_ENABLE has the stream's bit.
+DONE is set at most four pclk cycles after the stream ends, or five if a
+synchronizer resolves an edge late. A START leaves DONE and ABORTED as they
+are.
 
 Refusal rules
 -------------
@@ -262,6 +269,7 @@ a START during the core reset                      refused (rule 5), or, if acce
 a stream's end and a core reset                    DONE if the APB side saw the end before the reset,
                                                    else ABORTED, never both and never neither
 descriptor writes during the core reset            accepted unless the stream reads BUSY
+a W1C clear at the pclk edge that sets its bit     the bit (DONE or ABORTED) stays set
 any access during the APB reset                    not taken: ``pready`` stays low
 =================================================  ==================================================
 
@@ -275,7 +283,10 @@ Resets
 Both resets are active low and can be driven without regard to their clock.
 Each passes a two-stage reset synchronizer in its own domain and acts
 synchronously behind it, so the logic enters reset two edges after the input
-falls and leaves it two edges after the input rises. Hold a reset low for at
+falls and leaves it two edges after the input rises. No transfer happens from
+the third edge after the input falls to the second edge after it rises. The
+third edge after it rises can carry a transfer. This holds for the compute and
+DMA ports on clk_core and for the APB port on pclk. Hold a reset low for at
 least one full cycle of its own clock. ``test_mode`` high bypasses both
 synchronizers.
 
@@ -284,11 +295,13 @@ Core reset (``rst_core_n`` low)
    The scratchpad contents are kept. While the reset lasts, ``rd<i>_valid``,
    ``wr<i>_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` are low, so no
    transfer is accepted or offered. A line held in the DMA response buffer is
-   dropped. Once the pclk side has seen the reset, every stream reads idle
-   (BUSY 0, CLAIMED 0) and a START is refused. Every START that the pclk side
-   had accepted and whose end it had not yet seen sets ABORTED for its stream,
-   whether the core had taken it or not, and ``irq`` rises if IRQ_ENABLE has
-   the stream's bit. A stream whose end the pclk side had already seen keeps
+   dropped. The pclk side sees the reset at most three pclk cycles after
+   ``rst_core_n`` falls, or four if a synchronizer resolves an edge late. From
+   the pclk edge at which it sees the reset, every stream reads idle (BUSY 0,
+   CLAIMED 0) and a START is refused. At that same edge every START that the
+   pclk side had accepted and whose end it had not yet seen reads ABORTED for
+   its stream, in STATUS and DONE_ALL, whether the core had taken it or not,
+   and ``irq`` rises if IRQ_ENABLE has the stream's bit. A stream whose end the pclk side had already seen keeps
    DONE. A source serving a consumer sets neither bit, since its consumer
    reports the pair. A stream started before the last APB reset also sets
    neither, because that reset cleared its status. The ports accept transfers
@@ -301,12 +314,14 @@ APB reset (``presetn`` low)
    running goes on to its end, but neither its DONE nor its ABORTED bit is
    set, even if a core reset cuts it short. A START accepted before the reset
    is taken by the core if its request has crossed, which with the functional
-   clocks it always has, and then runs in the same way. For a few pclk cycles
-   after the reset ends the APB side also refuses a START, which cannot be
-   seen in practice because every COUNT is then 0 (rule 3). BUSY reads 1
-   while the core still reports the stream active, so writes to that stream's
-   descriptor and its START are refused (rules 1 and 2) until it ends. Once
-   BUSY reads 0, write the descriptor and then the START.
+   clocks it always has, and then runs in the same way. For up to eight pclk
+   cycles after ``presetn`` rises the APB side also refuses a START, which
+   cannot be seen in practice because every COUNT is then 0 (rule 3). BUSY
+   reads 1 while the core still reports the stream active, so writes to that
+   stream's descriptor and its START are refused (rules 1 and 2) until it
+   ends. CLAIMED reads 0 after the reset, and a source that still serves reads
+   BUSY only while the core still runs it. Once BUSY reads 0, write the
+   descriptor and then the START.
 
 A reset of one domain never disturbs transfers of the other domain's ports
 beyond what is listed above.

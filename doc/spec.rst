@@ -109,7 +109,8 @@ Request windows
 
 Each stream has a window (``smi_window``) of four entries. An entry is
 written once, when the address generator hands over a request, and is freed
-when it is granted. The entries keep their slots, and their order inside the
+when it is granted. An entry granted at an edge can take a new request from
+the next edge on. The entries keep their slots, and their order inside the
 stream comes from the scheduler's age matrix, so a free slot is refilled
 without moving the others and each entry's clock gate opens only at enqueue.
 A read entry holds its address, its row and its reorder buffer slot. A write
@@ -265,7 +266,8 @@ is free. The number of reads in flight for a stream can therefore never exceed
 its slots, and a granted read always has a slot waiting for its word, so the
 scheduler never has to check the ROB. The ROB head loads the read port register
 when the head is filled and the register is empty or being taken. A slot is
-freed when its word leaves the head.
+freed when its word leaves the head. A slot freed at an edge can be allocated
+from the next edge on.
 
 Conflicts hold words back, so more entries keep the streams moving under
 random indirect traffic. The reference model predicts throughput at 12, 16 and
@@ -295,7 +297,9 @@ write of the same row returns the written line. Every request reserves a
 response entry when it is granted, and responses leave in request order. A
 read's response carries its line. A write's response leaves the entry's line
 as it was, because the DMA ignores its data, so only the valid bit and the
-pointers move for it. A DMA grant takes all eight banks in one cycle, so a
+pointers move for it. A response entry freed when its response is taken can be
+reserved from the next edge on, and the request behind the head takes its
+place in the age order at the edge that grants the head. A DMA grant takes all eight banks in one cycle, so a
 line read sees each stream write wholly before or wholly after it.
 
 The write response is the DMA's only sign that a line has reached the banks.

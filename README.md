@@ -275,8 +275,5 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   only, and it models only the core side, not status or refusals.
 - CI runs the mutants check on one core, because with several it once stopped
   with `Text file busy` while starting the bench's run scripts side by side.
-- Points that the interface leaves to the implementation and the testbench
-  assumes: the APB side sees a core reset begin within 16 pclk cycles, and
-  writes to the read-only registers are accepted and ignored.
 - Figures that rest on the SRAM's typical-only, abstract views (its timing,
   10% derated, and its power) are estimates.
