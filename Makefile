@@ -1,15 +1,19 @@
 # Brenta-SMI project targets
 
 SIGNOFF_CONFIG := signoff/brenta_smi.toml
+SIGNOFF_CONFIG_ECO := signoff/brenta_smi_eco.toml
+SIGNOFF_CONFIG_CROSSING := signoff/brenta_smi_crossing.toml
+ECO_SRC := build/eco/src
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: test test-function test-flow test-early test-scripts test-crossing model synth floorplan place cts route eco finish trunk_eco handoff signoff signoff-base scripts clean
+.PHONY: test test-function test-function-eco test-flow test-early test-scripts test-crossing test-crossing-eco test-xcheck-eco model model-eco synth floorplan place cts route eco finish trunk_eco eco-src crossing_eco handoff signoff signoff-base scripts clean
 
-# CI entry point: the testbench and the flow side by side, then the crossing sweep and the checks on the placement
+# CI entry point: the testbenches and the flow side by side, then the crossing sweeps and the checks on the placement
 test:
-	$(MAKE) -j2 test-function test-flow
-	$(MAKE) test-crossing test-early test-scripts
+	$(MAKE) eco-src
+	$(MAKE) -j3 test-function test-function-eco test-flow
+	$(MAKE) test-crossing test-crossing-eco test-xcheck-eco test-early test-scripts
 
 # Run the testbench, coverage and mutants through sign-off
 # Mutants run on one core: with several, the check once stopped with 'Text file busy' while it
@@ -18,9 +22,23 @@ test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/function
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 1 --out build/signoff/mutants
 
+# Run the patched testbench of the crossing ECO on the patched RTL (make eco-src first)
+test-function-eco:
+	signoff run $(SIGNOFF_CONFIG_CROSSING) --only lock,design,bench,coverage --out build/signoff/function_eco
+	signoff run $(SIGNOFF_CONFIG_CROSSING) --only mutants -j 1 --out build/signoff/mutants_eco
+
 # Sweep the order in which the synchronized handshake signals arrive
 test-crossing:
 	tests/crossing/run.sh build/crossing
+
+# The same sweep, with the crossing ECO's testbench, on the patched RTL
+test-crossing-eco:
+	$(ECO_SRC)/tests/crossing/run.sh $(abspath build/crossing_eco)
+
+# Run the crossing ECO's four-state check on the patched RTL: both resets, then a stream to DONE
+test-xcheck-eco:
+	env -C $(ECO_SRC) scripts/xcheck.sh rtl
+	env -C $(ECO_SRC) tests/xcheck_fails.sh rtl
 
 # Run the flow through detailed placement with its checks
 test-flow:
@@ -37,6 +55,10 @@ test-scripts:
 
 model:
 	$(MAKE) -C model model
+
+# The models of the crossing ECO's patched sources (make eco-src first)
+model-eco:
+	$(MAKE) -C $(ECO_SRC)/model model
 
 synth:
 	$(MAKE) -C flow synth
@@ -61,7 +83,8 @@ finish:
 	$(MAKE) -C flow finish
 
 # Write the hand-off views from the final database into build/handoff, with their checks
-# (the trunk ECO's database, 8_final, release 1.3; FINAL=6_final writes them from release 1.2's)
+# (the crossing ECO's database, 9_final, release 1.4; FINAL=8_final and FINAL=6_final write those of
+# releases 1.3 and 1.2)
 handoff:
 	$(MAKE) -C flow handoff
 
@@ -70,22 +93,35 @@ handoff:
 trunk_eco:
 	$(MAKE) -C flow trunk_eco
 
-# Rebuild release 1.2 to GDS, run the trunk ECO on it, sign off both databases side by side (release
-# 1.2's configuration and the ECO's, whose [frozen] table holds the ECO to release 1.2's database),
-# then run the team's scripts on the ECO's database and write the hand-off views. Release 1.2's log
-# goes to build/signoff/brenta_smi.log and the ECO's to build/signoff/brenta_smi_eco.log. The target
-# fails unless both sign-off runs end in SIGNOFF PASS (an open item on the pending list gives SIGNOFF
-# OPEN, which the command itself exits 0 on) and every script passes.
+# Apply the crossing ECO's patch (eco/crossing.patch) to a copy of the sources in build/eco/src,
+# which the ECO's synthesis, sign-off configuration (eco/design.json) and tests read
+eco-src:
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@tar -cf - rtl tb tests model scripts design.json | tar -xf - -C $(ECO_SRC)
+	patch -p1 -s -d $(ECO_SRC) < eco/crossing.patch
+
+# Run the crossing ECO on release 1.3's final database (flow/crossing_eco.py): the reset answers and
+# the early ABORTED view of the patch as gates in filler sites, no cell moved (release 1.4)
+crossing_eco: eco-src
+	$(MAKE) -C flow crossing_eco
+
+# Rebuild release 1.2 to GDS, run the trunk ECO and the crossing ECO on it, and sign off all three
+# databases: release 1.2's configuration and the trunk ECO's side by side, then the crossing ECO's
+# (each ECO's [frozen] table holds it to the database it starts from). Then the team's scripts run on
+# the crossing ECO's database, with the patched four-state bench, and the hand-off views are written.
+# The logs go to build/signoff/NAME.log. The target fails unless every sign-off run ends in SIGNOFF
+# PASS (an open item on the pending list gives SIGNOFF OPEN, which the command itself exits 0 on) and
+# every script passes.
 # Its recipe is one shell line that calls $(MAKE), so make -n signoff runs it for real: don't.
-SIGNOFF_CONFIG_ECO := signoff/brenta_smi_eco.toml
-signoff: finish trunk_eco
+signoff: finish trunk_eco crossing_eco
 	@status=0; mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/brenta_smi > build/signoff/brenta_smi.log 2>&1 & base=$$!; \
-	signoff run $(SIGNOFF_CONFIG_ECO) --record --out build/signoff/brenta_smi_eco 2>&1 | tee build/signoff/brenta_smi_eco.log; \
-	wait $$base; cat build/signoff/brenta_smi.log; \
-	for log in build/signoff/brenta_smi.log build/signoff/brenta_smi_eco.log; do \
+	signoff run $(SIGNOFF_CONFIG_ECO) --record --out build/signoff/brenta_smi_eco > build/signoff/brenta_smi_eco.log 2>&1; \
+	wait $$base; cat build/signoff/brenta_smi.log build/signoff/brenta_smi_eco.log; \
+	signoff run $(SIGNOFF_CONFIG_CROSSING) --record --out build/signoff/brenta_smi_crossing 2>&1 | tee build/signoff/brenta_smi_crossing.log; \
+	for log in build/signoff/brenta_smi.log build/signoff/brenta_smi_eco.log build/signoff/brenta_smi_crossing.log; do \
 	  tail -n 1 $$log | grep -q "^SIGNOFF PASS" || { echo "signoff: $$log does not end in SIGNOFF PASS"; status=1; }; done; \
-	$(MAKE) scripts FINAL_DB=build/flow/8_final.odb || status=1; \
+	$(MAKE) scripts FINAL_DB=build/flow/9_final.odb XCHECK_ROOT=$(ECO_SRC) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
@@ -100,6 +136,10 @@ signoff-base: finish
 # Run the team's own checks on the final database, all of them, and fail if any failed
 FINAL_DB ?= build/flow/6_final.odb
 FINAL_NETLIST := $(FINAL_DB:.odb=.v)
+# The four-state check runs from this folder, with its bench and models (build/eco/src for the crossing ECO),
+# whose patched check also runs a stream on the RTL
+XCHECK_ROOT ?= .
+XCHECK_RTL := $(if $(filter-out .,$(XCHECK_ROOT)),"env -C $(XCHECK_ROOT) scripts/xcheck.sh rtl" "env -C $(XCHECK_ROOT) tests/xcheck_fails.sh rtl")
 scripts:
 	@failed=""; \
 	for check in "scripts/check_floorplan.sh $(FINAL_DB)" \
@@ -108,8 +148,9 @@ scripts:
 	    "env STAGE_DB=$(FINAL_DB) openroad -no_init -no_splash -exit tests/footprint_fails.tcl" \
 	    "openroad -python -exit -no_splash scripts/slvt_share.py $(FINAL_DB)" \
 	    "scripts/clock_skew.sh $(FINAL_DB)" \
-	    "scripts/xcheck.sh $(FINAL_NETLIST)" \
-	    "tests/xcheck_fails.sh $(FINAL_NETLIST)" \
+	    "env -C $(XCHECK_ROOT) scripts/xcheck.sh $(abspath $(FINAL_NETLIST))" \
+	    "env -C $(XCHECK_ROOT) tests/xcheck_fails.sh $(abspath $(FINAL_NETLIST))" \
+	    $(XCHECK_RTL) \
 	    "tests/scan_shift/run.sh $(FINAL_DB)" \
 	    "tests/scan_shift/break_chain.sh $(FINAL_DB)"; do \
 	    echo "scripts: $$check"; $$check || failed="$$failed\n  $$check"; \

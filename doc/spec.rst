@@ -390,6 +390,14 @@ an answer left over from an earlier reset can release a later hold, and a
 start that the APB side has reported as ABORTED still runs. The protocol
 model found this with two core resets in a row and a START between them.
 
+Each answer flop is cleared by its own domain's reset, so that both holds start
+from known values. A cleared answer can then release the other side's hold of
+phase 0 before that side has answered. The core's hold may end so, because the
+APB reset that clears the answer raises the APB hold at the same edge and the
+core stays quiet behind it. The APB hold ends only once every request toggle
+reads 0. The core then sees the toggles cleared before it sees the hold end,
+even when a core reset's cleared answer matches the phase early.
+
 Each signal of a handshake passes its own synchronizer, and any of them can
 resolve one receiving edge later than the others, so neither side may rely on
 the order in which the other side's changes arrive. From pclk to the core the
@@ -414,8 +422,10 @@ Core reset alone
    buffers. The SRAM contents are kept. While the reset lasts, every compute
    and DMA port holds valid and ready low. Once the pclk side has seen the
    reset, it reads every stream as idle and refuses a start with ``PSLVERR``.
-   Every start whose end the pclk side has not seen is reported as ABORTED,
-   whether the core had taken it or not, and raises ``irq`` if enabled. The
+   From that same pclk edge, every start whose end the pclk side has not seen
+   reads as ABORTED, whether the core had taken it or not, and raises ``irq``
+   if enabled. STATUS, DONE_ALL and ``irq`` take the crossing's abort event
+   for the edge before the ABORTED flop holds it. The
    pclk side cannot tell reliably whether the core had taken a start, because
    a stream cut short a few clk_core cycles after its take may never show as
    active through the synchronizer. The ports accept transfers again in the

@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/objects/stamps
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -python -no_splash -exit
 
-.PHONY: all platform synth floorplan ci place cts grt route eco finish trunk_eco handoff clean FORCE
+.PHONY: all platform synth floorplan ci place cts grt route eco finish trunk_eco crossing_eco handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -267,11 +267,49 @@ $(BUILD)/8_final.gds: $(BUILD)/8_final.odb
 
 trunk_eco: $(BUILD)/8_final.gds $(BUILD)/8_final.spef
 
+# Crossing ECO on release 1.3's final database (release 1.4): the gates of the RTL patch
+# eco/crossing.patch, in filler sites, with their nets routed again (flow/crossing_eco.py). The
+# patched sources are the copy under build/eco/src that the top Makefile's eco-src target writes;
+# their synthesis is the netlist that sign-off's equivalence check compares the ECO with. The whole-die
+# check of the trunk ECO's corners_find step runs on the patched database in a folder of its own.
+ECO_BUILD := $(ROOT)/build/eco
+ECO_VERILOG = $(shell $(PYTHON) -c "import json; d = json.load(open('$(ROOT)/eco/design.json')); print(' '.join('$(ROOT)/' + f for f in d['files']))")
+CORNERS_BUILD := $(BUILD)/9_corners
+
+$(STAMPS)/eco_synth: FORCE
+	$(call stamp,$(FLOW)/synth.tcl $(ECO_VERILOG),$(CLOCK_PERIOD_PS) $(ABC_SCRIPT))
+
+$(ECO_BUILD)/1_synth.v: $(STAMPS)/eco_synth $(PLATFORM_OUT)/platform.tcl
+	@mkdir -p $(ECO_BUILD)/objects $(ECO_BUILD)/reports
+	$(call run,9_0_synth,BUILD=$(ECO_BUILD) VERILOG_FILES="$(ECO_VERILOG)" yosys -c $(FLOW)/synth.tcl)
+
+$(STAMPS)/crossing_eco: FORCE
+	$(call stamp,$(FLOW)/crossing_eco.py $(FLOW)/crossing_retry.sh $(FLOW)/trunks.tcl,$(DROUTE_END_ITER))
+
+$(BUILD)/9_patched.odb: $(BUILD)/8_final.odb $(STAMPS)/crossing_eco
+	$(call run,9_1_patch,$(FLOW)/crossing_retry.sh)
+
+$(BUILD)/9_final.odb: $(BUILD)/9_patched.odb $(STAMPS)/trunk_eco
+	@rm -rf $(CORNERS_BUILD) && mkdir -p $(CORNERS_BUILD)/objects $(CORNERS_BUILD)/reports
+	@ln -s ../9_patched.odb $(CORNERS_BUILD)/8_cleaned.odb
+	$(call run,9_2_corners_find,BUILD=$(CORNERS_BUILD) $(ODB_PYTHON) $(FLOW)/trunk_eco.py corners_find)
+	$(call run,9_3_final,$(ODB_PYTHON) $(FLOW)/crossing_eco.py final)
+
+$(BUILD)/9_final.spef: $(BUILD)/9_final.odb $(STAMPS)/extract
+	$(call run,9_4_extract,STAGE_DB=$< SPEF=$@ $(OPENROAD) $(FLOW)/extract.tcl)
+	$(call modes,9_4_crossing,$<,SPEF=$@)
+
+$(BUILD)/9_final.gds: $(BUILD)/9_final.odb
+	$(call run,9_5_gds,$(PYTHON) $(FLOW)/gds.py $(PLATFORM_OUT)/platform.tcl $(BUILD)/9_final.def $@)
+
+crossing_eco: $(BUILD)/9_final.gds $(BUILD)/9_final.spef $(ECO_BUILD)/1_synth.v
+
 # Hand-off views
 # Every view is written again from the final database on each call. The database is no prerequisite,
-# because make would otherwise rebuild the whole flow behind it. The final database is the trunk ECO's
-# (8_final, release 1.3, signed off in run r11); FINAL=6_final writes the views of release 1.2.
-FINAL ?= 8_final
+# because make would otherwise rebuild the whole flow behind it. The final database is the crossing
+# ECO's (9_final, release 1.4); FINAL=8_final writes the views of release 1.3 and FINAL=6_final those
+# of release 1.2.
+FINAL ?= 9_final
 FINAL_DB := $(BUILD)/$(FINAL).odb
 HANDOFF ?= $(ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -280,7 +318,7 @@ export HANDOFF MODEL_CHECK_DIR KEEPOUT_FRACTION FINAL_DB
 
 handoff:
 	@for file in $(FINAL_DB) $(BUILD)/$(FINAL).gds $(BUILD)/scan_chains.txt $(PLATFORM_OUT)/platform.tcl; do \
-	  test -f $$file || { echo "handoff: no $$file, run make finish (make trunk_eco for FINAL=8_final) first"; exit 1; }; done
+	  test -f $$file || { echo "handoff: no $$file, run make crossing_eco (make trunk_eco for FINAL=8_final, make finish for FINAL=6_final) first"; exit 1; }; done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK) $(MODEL_CHECK_DIR)
 	@# The model sessions read the functional constraints without set_driving_cell, which write_timing_model would add to every arc.
 	@grep -v '^set_driving_cell' $(ROOT)/constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc
