@@ -10,30 +10,31 @@ interface*, and the design and layout in *Brenta-SMI specification*. This
 guide covers what you need to place the block in a tile, connect it and time
 it.
 
-Release 1.3 is the release that is handed off. It is the final database of
-run r11 (``make signoff`` of b145350 from an empty build folder): release
-1.2's cells, pins, ports and netlist, with every clock-trunk wire moved onto
-M6 and M7 by a metal-only ECO. Its sign-off gives SIGNOFF PASS (29 checks
-passed) in both modes at SS, TT and FF, and the team's own scripts pass on it,
-the manufacturability rule script with 0 violations. The abstract, pins and
-netlist are release 1.2's, so the port timing and latency figures in this
-guide, which run r4b measured on release 1.2, are marked as r4b's.
+Release 1.4 is the release that is handed off. It is the final database of
+run r12: release 1.3's layout with 20 gates added in filler sites by a
+functional ECO, which mends the crossing's status view after a core reset and
+gives its reset handshake a known start. Its sign-off gives SIGNOFF PASS
+(29 checks passed) in both modes at SS, TT and FF, and the team's own
+scripts pass on it, the manufacturability rule script with 0 violations.
+The outline, pins and abstract are release 1.2's, so the port timing and
+latency figures in this guide, which run r4b measured on release 1.2, are
+marked as r4b's. The ECO adds no path between ports and registers beyond the
+APB status reads and ``irq``, whose models come from release 1.4's own views.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final database of release 1.3,
-the trunk ECO's (``build/flow/8_final.odb`` and ``8_final.gds``), into
+``make handoff`` writes every view from the final database of release 1.4,
+the crossing ECO's (``build/flow/9_final.odb`` and ``9_final.gds``), into
 ``build/handoff/`` and then runs the checks on them. It takes about 15
-minutes on four threads. In run r11 the views of that database were written
-so (``make -C flow handoff FINAL=8_final`` into a folder of its own) and the
-LEF check and the model check passed (every modelled group within 6.0 ps of
-flat timing without derates); ``make handoff FINAL=6_final`` writes the views
-of release 1.2. The ECO changes wires and vias only, so the two databases have
-the same abstract outline, pins, netlist and ports; their parasitics, timing
-models and GDS differ. The figures in this guide are release 1.2's (r4b)
-unless marked otherwise; the sign-off figures of release 1.3 are in the
-README (run r11).
+minutes on four threads. In run r12 the LEF check and the model check passed
+on those views (every modelled group within 6.0 ps of flat timing without
+derates). ``make handoff FINAL=8_final`` writes the views of release 1.3 and
+``FINAL=6_final`` those of release 1.2. The ECOs change no pin or port, so
+the three databases have the same abstract outline and pins; their netlists
+(release 1.4's), parasitics, timing models and GDS differ. The figures in
+this guide are release 1.2's (r4b) unless marked otherwise; the sign-off
+figures of release 1.4 are in the README (run r12).
 
 ====================================  ==============================================================
 file                                  contents and use
@@ -284,18 +285,18 @@ In functional mode, tie ``scan_en`` and ``test_mode`` low.
 Status at hand-off
 ------------------
 
-The table lists what release 1.3 and its hand-off views have been checked
+The table lists what release 1.4 and its hand-off views have been checked
 against. The project's pending list is empty.
 
 ==============================================  ===================================================
 item                                            state
 ==============================================  ===================================================
-routing and GDS                                 r11: 0 router markers, DRC and LVS pass
-sign-off run at every corner and mode           r11: SIGNOFF PASS (29 passed)
-setup and hold, func, SS / TT / FF              r11: setup +11.1 / +183.3 / +249.7 ps, hold
+routing and GDS                                 r12: 0 router markers, DRC and LVS pass
+sign-off run at every corner and mode           r12: SIGNOFF PASS (29 passed)
+setup and hold, func, SS / TT / FF              r12: setup +10.7 / +183.4 / +249.8 ps, hold
                                                 +17.9 / +12.3 / +6.3 ps
-manufacturability rule script, zero violations  r11: 0 trunk-layer, 0 padding and 0 reserved-track
-static IR drop                                  r11: 8.3 mV (1.187%), fed along every M9 strap
-abstract LEF                                    r11: checked against the database, pass
-Liberty models at SS and FF                     r11: within 6.0 ps of flat timing in a tile, pass
+manufacturability rule script, zero violations  r12: 0 trunk-layer, 0 padding and 0 reserved-track
+static IR drop                                  r12: 8.3 mV (1.187%), fed along every M9 strap
+abstract LEF                                    r12: checked against the database, pass
+Liberty models at SS and FF                     r12: within 6.0 ps of flat timing in a tile, pass
 ==============================================  ===================================================

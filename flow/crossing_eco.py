@@ -10,7 +10,8 @@
 #      functional load of each aborted flop's QN moves behind an AND gate that also takes the
 #      inverted abort_event, so the loads read aborted | abort_event. The flop's own next state reads
 #      the view too, which changes nothing, because abort_event is already a term of it.
-# Each new gate takes the sites of filler cells near its pins, preferring sites with no M2 or V1 shape
+# Each new gate takes the sites of filler cells near its pins, a site clear of the cells at either end
+# of the filler run, preferring sites with no M2 or V1 shape
 # of another net over them, and the leftover sites are filled again. The changed nets are routed
 # globally and in detail again, with the trunk wires FIXED, as the trunk ECO leaves them.
 #   openroad -python -no_splash -exit flow/crossing_eco.py patch|final
@@ -228,13 +229,16 @@ def place_gate(inst, runs, blocked):
     spots = []
     for run in runs:
         y, x0, x1, fillers, orient = run
-        if x1 - x0 < width:
+        # Keep a site from the cells at both ends of the run, whose padding the rule script checks
+        low = x0 + site_width
+        high = x1 - site_width
+        if high - low < width:
             continue
-        x = min(max(tx - width // 2, x0), x1 - width)
+        x = min(max(tx - width // 2, low), high - width)
         x = x0 + (x - x0) // site_width * site_width
         spots.append((abs(x + width // 2 - tx) + abs(y + height // 2 - ty), x, run))
     if not spots:
-        fail(f"no filler run wide enough for {inst.getName()}")
+        fail(f"no filler run wide enough for {inst.getName()} and a site on either side")
     spots.sort(key=lambda spot: spot[0])
     best = None
     for distance, x, run in spots:

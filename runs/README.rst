@@ -29,6 +29,7 @@ Records of the runs that decided something are in this folder, one file each:
 * *DMA write responses*
 * *Age order cases*
 * *Reference model and Murphi runs*
+* *Crossing ECO*
 
 ``signoff.csv`` is written by ``signoff run --record``. It held the bench
 figures of both configurations since r3c, the first run that passed, which r4
@@ -50,3 +51,6 @@ checkout: the stage times, the hash comparison with r5, the trunk ECO's own
 lines, both sign-off summaries, the team scripts and the ECO sign-off's routing
 pairs; each file's first line names what wrote it. ``probes/eco_r10/`` holds the
 probe that repairs those pairs by hand.
+``r12/`` holds excerpts of run r12, the build of release 1.4: the stage times, the hash
+comparison with r5, the trunk ECO's and the crossing ECO's lines, the crossing ECO's sign-off
+summary, the team scripts and the hand-off checks.

@@ -12,14 +12,13 @@ design = "eco/design.json"
 # Equivalence and gate-level runs on about 62,000 placed cells and eight macros can take over an hour, so every time-out is tripled.
 patience = 3
 
-# The ECO adds gates in filler sites and routes their nets again; every other cell, every pin and port,
-# the clock tree and the outline stay as release 1.3 has them, and so does everything from V7 up.
+# The ECO adds gates in filler sites (the check does not count fill) and routes their nets again; every
+# other cell, every pin and port, the clock tree and the outline stay as release 1.3 has them, and so does
+# everything from V7 up.
 [frozen]
 start = "build/flow/8_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["FILLER*"]
-reason = "the new gates take the sites of the filler cells that stood there, and the gaps left beside them are filled again"
 
 [files]
 synth = "build/eco/1_synth.v"

@@ -9,32 +9,29 @@ through the same banks, and the descriptors are written over APB on their own
 clock. The block is flat (`brenta_smi`), in ASAP7, at 850 MHz (1.176 ns) at
 the SS corner, with eight `fakeram_256x64` macros and about 51,000 cells.
 
-**Release 1.3: SIGNOFF PASS on the trunk ECO's database, run r11 (`make
-signoff` of b145350 from a clean checkout).** Release 1.3 is release 1.2's
-layout with a metal-only ECO that puts every clock-trunk wire on M6 and M7
-(`make trunk_eco`, `flow/trunk_eco.py`, *Clock trunks and reserved tracks*):
-no cell, pin or port changes, only wires and vias. The ECO's own sign-off
-configuration (`signoff/brenta_smi_eco.toml`, which includes the locked
-limits unchanged and freezes the netlist, placement, clock tree, ports and
-outline to release 1.2's) gives **SIGNOFF PASS with 29 checks passed** in
-both modes at SS, TT and FF, and release 1.2's own sign-off passes again in
-the same run. The team's scripts on the ECO's `8_final.odb` are listed under
-*Status* with their figures; the rule script's trunk-layer count there is
-the one figure that release 1.2 missed (108).
+**Release 1.4 is the crossing ECO's database (run r12, SIGNOFF PASS with 29 checks passed).** It is
+release 1.3's layout with 20 gates added in filler sites by a functional ECO
+(`make crossing_eco`, `flow/crossing_eco.py`), whose RTL and bench change is
+the patch `eco/crossing.patch`, applied by make to a copy of the sources in
+`build/eco/src`. The patch mends two faults of the clock crossing: a started
+stream could read idle with neither DONE nor ABORTED for one pclk cycle after
+a core reset, and in a four-state simulation the block never left its reset
+handshake, because the two answer flops had no reset. The frozen RTL under
+`rtl/` and the scripts that build release 1.3 stay as they are, so that make
+still rebuilds release 1.3's database, from which the ECO starts. Its
+sign-off configuration is `signoff/brenta_smi_crossing.toml`, with the locked
+limits unchanged and a [frozen] table that holds placement (fillers apart),
+clock tree, ports, pins, outline and the layers from V7 up to release 1.3.
+Run r12 built it from an empty build folder and its sign-off gives **SIGNOFF
+PASS with 29 checks passed** in both modes at SS, TT and FF; the team's
+scripts pass on `9_final.odb`, the rule script with 0 / 0 / 0.
 
-Run r11 is `make signoff NUM_THREADS=12` of b145350 in a new clone with an
-empty build folder. It rebuilt every database of release 1.2 byte for byte
-against `runs/r5_hashes.txt`, then ran the ECO from `6_final`: a via stack
-of its own at each of 1,859 trunk pins, with the stack landings on
-neighbouring M6 tracks kept 0.064 um apart along the track; the stack tops
-joined with the routing layers set to M6 and M7; every signal net routed
-again around them but the nets close to their slew limit in release 1.2; a
-repair of the nets pushed over 95% of a limit; a clean route of every net
-with the trunk wires FIXED; and the corners steps, which find the
-corner-spacing pairs with a trunk net by the router's check of the whole
-die (31 in r11, none of two trunk nets), route the signal nets in them again
-behind obstructions, and check the whole die again (0 left). The figures are
-in `runs/r11/`.
+Release 1.3 (run r11, `make signoff` of b145350 from a clean checkout) is
+release 1.2's layout with every clock-trunk wire on M6 and M7, put there by a
+metal-only ECO (`make trunk_eco`, `flow/trunk_eco.py`, *Clock trunks and
+reserved tracks*). Its sign-off (`signoff/brenta_smi_eco.toml`) gives SIGNOFF
+PASS with 29 checks passed in both modes at SS, TT and FF, and release 1.2's
+own sign-off passes in the same run. The figures are in `runs/r11/`.
 
 ![final layout](doc/images/layout.png)
 
@@ -47,6 +44,22 @@ windows, write buffers and address generators in the north band, and the DMA
 buffers (brown) below the row.
 
 ## Status
+
+Run r12 built release 1.4 in this checkout's build folder, which started
+empty. `make trunk_eco NUM_THREADS=12` (from 20:55, at 169bd7a) rebuilt
+release 1.2, whose nine databases equal r5's byte for byte
+(`runs/r12/r5_hashes_check.txt`), and the trunk ECO, whose markers,
+corner pairs and changed nets equal r11's step for step
+(`runs/r12/trunk_eco_steps.txt`). `make crossing_eco NUM_THREADS=12` then
+added the 20 gates and routed their nets with 0 markers; the router's
+whole-die check found no corner-spacing marker with a trunk net. The first
+try of that route put five gates against padded cells, and the rule script
+counted 5 padding violations; the gates now keep a site from the cells at
+either end of their filler run, and the second try gives 0 / 0 / 0. The
+figures of release 1.4 in the table below are r12's second try.
+The crossing ECO's sign-off gives SIGNOFF PASS (29 passed) on `9_final`;
+its first run failed only on an entry of the [frozen] table that matched no
+change (fill is not counted), which was taken out (`runs/r12/`). *Crossing ECO* has the causes, the fixes and the run.
 
 Run r11 (`make signoff NUM_THREADS=12` of b145350 from a clean checkout, 01:26
 to the end of the sign-off runs at about 05:35 on this machine) is the run of
@@ -97,21 +110,36 @@ unchanged. The table below names r5. The hashes of r5's databases are in
 | words per cycle, random indirect | 3.5 or more | 5.09 | r5 sign-off, bench `test=workload` |
 | read latency | 6 cycles or fewer | 5 | r5 sign-off, bench `test=workload` |
 | cells at synthesis | about 50,000 | 51,099 | r5, `1_synth` |
-| setup, func and shift, SS / TT / FF | 0 or better | +11.1 / +183.3 / +249.7 ps (func; release 1.2: +10.2 / +181.0 / +250.7) | r11 sign-off of the ECO (b145350) |
-| hold, func and shift, SS / TT / FF | 0 or better | +17.9 / +12.3 / +6.3 ps (release 1.2: +18.0 / +12.8 / +7.9) | r11 sign-off of the ECO (b145350) |
+| setup, func and shift, SS / TT / FF | 0 or better | +10.7 / +183.4 / +249.8 ps (func; release 1.3: +11.1 / +183.3 / +249.7) | r12 sign-off of the crossing ECO |
+| hold, func and shift, SS / TT / FF | 0 or better | +17.9 / +12.3 / +6.3 ps | r12 sign-off of the crossing ECO |
 | clk_core skew, registers and macro clocks | 80 ps | 50.5 ps (sign-off); 51.1 / 39.8 / 35.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r11, on the ECO's database (b145350) |
-| scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains, four-state check pass, both bad-input cases caught | r11, `make scripts` on `8_final.odb` |
+| scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains; four-state check pass on the netlist (idle) and on the patched RTL (stream 0 run to DONE); every bad-input case caught | r12, `make scripts` on `9_final.odb` |
 | clock slew | 60 ps | 41.4 ps | r11 sign-off of the ECO (b145350) |
 | router markers, DRC, LVS | none | 0 router markers; DRC (57 of 285 windows, the deck's default draw) and LVS pass | r11 sign-off of the ECO (b145350) |
 | static IR drop on VDD | 3% | 1.187% (8.3 mV) | r11 sign-off of the ECO (b145350) |
 | power at the workload, TT | reported | 33.2 mW | r11 sign-off of the ECO (b145350) |
 | die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r5 sign-off |
 | SLVT share of cells | 25% or less | 0.40% of 62,697 cells | r11, `scripts/slvt_share.py` on `8_final.odb` |
-| manufacturability rules | 0 violations | 0 trunk-layer, 0 padding and 0 reserved-track violations on the ECO's database (release 1.2: 108 trunk-layer wires) | r11, `scripts/check_rules.py` in `make signoff` |
+| manufacturability rules | 0 violations | 0 trunk-layer, 0 padding and 0 reserved-track violations on release 1.4's database | r12, `scripts/check_rules.py` |
 | mutants caught | 26 of 30, 14 of 20 | 100% (30 of 30) and 100% of control mutants (20 of 20) | r5 sign-off (28 of 30 at r3c, before the *Age order cases*) |
 | coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r5 sign-off |
 | hand-off views | abstract and models checked | abstract matches the database (pins, keep-out, 1,045 reserved tracks open); models within 6 ps of flat timing without derates (hold at the outputs not modelled); both self-tests fail as they must | r5, `make handoff` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) on the ECO's database; release 1.2's SIGNOFF PASS (28 passed) in the same run | r11 (b145350) |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) on the crossing ECO's database (release 1.4); release 1.3's: SIGNOFF PASS (29 passed) in r11 | r12 |
+
+## Release 1.4
+
+Release 1.4 is the crossing ECO's database of run r12
+(`build/flow/9_final.odb` and `9_final.gds`): release 1.3's cells, wires and
+clock tree with 20 gates added in filler sites and 54 nets routed again (the
+24 whose pins changed, the 20 new ones and 10 neighbours that the router
+moved). Its RTL is `rtl/` with `eco/crossing.patch` applied, which make does
+in `build/eco/src`; `eco/design.json` names the patched sources and bench.
+`make crossing_eco` builds it from `8_final` and `make handoff` writes its
+views. Its sign-off gives SIGNOFF PASS (29 passed): setup +10.7 / +183.4 /
++249.8 ps and hold +17.9 / +12.3 / +6.3 ps at SS / TT / FF, 20 cells added,
+none moved, removed or resized, 0 router markers, DRC and LVS pass. The
+team's scripts pass on it, and the hand-off views passed their LEF and model
+checks (`runs/r12/`).
 
 ## Release 1.3
 
@@ -168,12 +196,14 @@ commit message.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: testbench, coverage and mutants, the flow through detailed placement with its checks, the crossing testbench, `signoff --early`, the floorplan and scan check (1,024 s on 4 threads at 0c30cf6, beside other jobs) |
+| `make test` | the CI test: testbench, coverage and mutants of the frozen and of the patched sources, the flow through detailed placement with its checks, both crossing sweeps, the patched four-state check on the RTL, `signoff --early`, the floorplan and scan check 1,582 s on 4 threads in the CI-like run of bea8b8d, which stopped at the four-state step on a patch fault; after the fix the remaining steps passed in the same clone |
 | `make test-crossing` | the crossing testbench alone: every set of synchronized signals one edge late, against resets of either domain (about one minute) |
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow` (`eco` ends with the swap stage's `5_vt.odb`); `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
-| `make signoff` | rebuild release 1.2 to GDS through the ECO stage and the threshold-voltage swap stage, run the metal-only trunk ECO on it (`make trunk_eco`), sign off both databases side by side (`signoff/brenta_smi.toml` on `6_final`, `signoff/brenta_smi_eco.toml` on `8_final`), run the team's own scripts on `8_final.odb` and write the hand-off views; it fails unless both sign-off runs end in SIGNOFF PASS and every script passes (release 1.2 alone: 3 h 11 min on 12 threads in r4, 4 h 6 min to the GDS in r5; the whole target 3 h 25 min on 12 threads in r10, on a faster machine). Its recipe calls `$(MAKE)`, so `make -n signoff` runs it |
-| `make handoff` | write the hand-off views from the trunk ECO's `build/flow/8_final.odb` (release 1.3) into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*); `make handoff FINAL=6_final` writes them from release 1.2's database. In r11 the views of `8_final` were written by `make -C flow handoff FINAL=8_final` into a folder of their own, beside the sign-off runs, and passed their checks; `make signoff` of b145350 itself still wrote release 1.2's, its default then |
+| `make signoff` | rebuild release 1.2 to GDS through the ECO stage and the threshold-voltage swap stage, run the trunk ECO (`make trunk_eco`) and the crossing ECO (`make crossing_eco`) on it, sign off release 1.2 and the trunk ECO side by side (`signoff/brenta_smi.toml` on `6_final`, `signoff/brenta_smi_eco.toml` on `8_final`) and then the crossing ECO (`signoff/brenta_smi_crossing.toml` on `9_final`), run the team's own scripts on `9_final.odb` with the patched four-state check, and write the hand-off views; it fails unless every sign-off run ends in SIGNOFF PASS and every script passes. The whole target has not been run since the crossing ECO was added; in r11 the part up to the trunk ECO's sign-off took 4 h 33 min on 12 threads. Its recipe calls `$(MAKE)`, so `make -n signoff` runs it |
+| `make handoff` | write the hand-off views from the crossing ECO's `build/flow/9_final.odb` (release 1.4) into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*); `FINAL=8_final` and `FINAL=6_final` write those of releases 1.3 and 1.2 |
+| `make crossing_eco` | apply `eco/crossing.patch` to a copy of the sources (`make eco-src`, `build/eco/src`), synthesize the patched RTL for the equivalence check (`9_0_synth`), and run the crossing ECO on `8_final.odb`: the gates in filler sites and the route of their nets (`9_1_patch`, `flow/crossing_retry.sh`), the trunk ECO's whole-die corner check on the result (`9_2_corners_find`), the check of its report and the final views (`9_3_final`), extraction, the timing of both modes at SS and FF, and the GDS of `9_final` |
+| `make test-function-eco`, `test-crossing-eco`, `test-xcheck-eco`, `model-eco` | the patched bench with coverage and mutants, the patched crossing sweep, the four-state check that runs a stream on the patched RTL, and the patched protocol models (after `make eco-src`; the first three run in CI) |
 | `make trunk_eco` | the metal-only trunk ECO on `6_final.odb`: the margin listing (`8_0_margins`), stacks, tops and the signal route (`8_1_stacks`, `8_1_tops`, `8_1_signals`, each an OpenROAD session), then the extraction, margin listing and repair of the signal-step database (`8_1_extract`, `8_1_repair_margins`, `8_1_repair`), the clean step (`8_1_clean`, `flow/trunk_retry.sh clean`), the corners steps (`8_1_corners_find`, `8_1_corners` by `flow/trunk_retry.sh corners`, `8_1_corners_check`: the router's whole-die check, the signal nets of corner pairs with a trunk net routed again, and the check again), then extraction, the timing of both modes at SS and FF, and the GDS of `8_final`; in r10 the margins took 75 s, the stacks 274 s, the tops 292 s, the signal route 2,082 s, the repair step 189 s and the clean step 1,140 s (two tries) on 12 threads |
 | `make signoff-base` | release 1.2 alone: `make finish`, its sign-off, and the scripts and hand-off views on `6_final.odb` |
 
@@ -187,6 +217,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration guide |
+| `eco/` | the crossing ECO's patch of the RTL, bench and checks, and the design file of the patched copy |
 | `rtl/` | SystemVerilog, one module per file; `rtl/model/` holds the SRAM's simulation model |
 | `tb/` | the self-checking testbench |
 | `model/` | Python reference model and Murphi models |
@@ -197,6 +228,27 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
 | `runs/` | run table and run records, with their pictures |
 
 ## Open items and known weaknesses
+
+- `make signoff` with the crossing ECO has not been run from a clean
+  checkout. Release 1.4 was built by `make crossing_eco` in the build folder
+  of run r12, whose release 1.2 and trunk ECO databases were rebuilt by `make
+  trunk_eco` of this tree (run r12 found the nine databases of `runs/r5_hashes.txt` equal to r5's and the trunk ECO's counts equal to r11's).
+- The four-state check runs a stream only on the RTL (`scripts/xcheck.sh rtl`
+  in the patched copy). On a gate netlist it stays idle after the resets,
+  because a stream there goes unknown in the address generators: the mapped
+  gates compute the next state of the `index` and `running` flops, which have
+  no reset, as terms like Q & ~Q, which four-state simulation cannot resolve,
+  and the scheduler's `prior_q` stays unknown as well. The idle check on the
+  final netlist and the stream check on the RTL both pass.
+- The protocol model is a clock-edge model of the crossing and the APB status
+  since the crossing ECO. To finish within five minutes a run, it lets the
+  `active` levels resolve only on time, checks DMA traffic only without
+  resets and with one-word streams, has no upper bound on the clock ratio, and
+  leaves the drain property out of the two-reset run (its proof took hours).
+- The bench allows at most 12 runs, so the crossing ECO's case `reset_status`
+  runs after `reset_core` in the same run (`+test=reset_core
+  +then=reset_status`).
+- The patched crossing sweep takes about 11 minutes of the CI's time.
 
 - The trunk layers are not held in release 1.2. On r4 and r5 the rule
   script found 108 trunk-layer wires on 65 of 340 trunk nets (121 on r2,
