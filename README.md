@@ -112,14 +112,14 @@ unchanged. The table below names r5. The hashes of r5's databases are in
 | cells at synthesis | about 50,000 | 51,099 | r5, `1_synth` |
 | setup, func and shift, SS / TT / FF | 0 or better | +10.7 / +183.4 / +249.8 ps (func; release 1.3: +11.1 / +183.3 / +249.7) | r12 sign-off of the crossing ECO |
 | hold, func and shift, SS / TT / FF | 0 or better | +17.9 / +12.3 / +6.3 ps | r12 sign-off of the crossing ECO |
-| clk_core skew, registers and macro clocks | 80 ps | 50.5 ps (sign-off); 51.1 / 39.8 / 35.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r11, on the ECO's database (b145350) |
+| clk_core skew, registers and macro clocks | 80 ps | 50.5 ps (sign-off); 51.1 / 39.9 / 35.5 ps at SS / TT / FF (`scripts/clock_skew.sh`) | r12, on the crossing ECO's database |
 | scan shift, four-state check | every chain shifts, no unknown control output | 16 of 16 chains; four-state check pass on the netlist (idle) and on the patched RTL (stream 0 run to DONE); every bad-input case caught | r12, `make scripts` on `9_final.odb` |
-| clock slew | 60 ps | 41.4 ps | r11 sign-off of the ECO (b145350) |
-| router markers, DRC, LVS | none | 0 router markers; DRC (57 of 285 windows, the deck's default draw) and LVS pass | r11 sign-off of the ECO (b145350) |
-| static IR drop on VDD | 3% | 1.187% (8.3 mV) | r11 sign-off of the ECO (b145350) |
-| power at the workload, TT | reported | 33.2 mW | r11 sign-off of the ECO (b145350) |
+| clock slew | 60 ps | 41.4 ps | r12 sign-off of the crossing ECO |
+| router markers, DRC, LVS | none | 0 router markers; DRC (57 of 285 windows, the deck's default draw) and LVS pass | r12 sign-off of the crossing ECO |
+| static IR drop on VDD | 3% | 1.187% (8.3 mV) | r12 sign-off of the crossing ECO |
+| power at the workload, TT | reported | 33.2 mW | r12 sign-off of the crossing ECO |
 | die area | 27,430 to 27,431 um2 | 27,430.6 um2 (188.838 um x 145.260 um) | r5 sign-off |
-| SLVT share of cells | 25% or less | 0.40% of 62,697 cells | r11, `scripts/slvt_share.py` on `8_final.odb` |
+| SLVT share of cells | 25% or less | 0.40% of 62,717 cells | r12, `scripts/slvt_share.py` on `9_final.odb` |
 | manufacturability rules | 0 violations | 0 trunk-layer, 0 padding and 0 reserved-track violations on release 1.4's database | r12, `scripts/check_rules.py` |
 | mutants caught | 26 of 30, 14 of 20 | 100% (30 of 30) and 100% of control mutants (20 of 20) | r5 sign-off (28 of 30 at r3c, before the *Age order cases*) |
 | coverage | 90% of lines and branches | 100% of lines, 99.05% of branches | r5 sign-off |
@@ -147,8 +147,8 @@ Release 1.3 is the trunk ECO's database of run r11 (`build/flow/8_final.odb`
 and `8_final.gds`): release 1.2's cells, pins, ports and netlist, with every
 clock-trunk wire on M6 and M7. Its own sign-off (`signoff/brenta_smi_eco.toml`)
 gives SIGNOFF PASS with 29 checks passed, the rule script 0 / 0 / 0, and
-every team script passes on it. `make signoff` rebuilds it from an empty build
-folder and `make handoff` writes its views (*Brenta-SMI integration guide*).
+every team script passes on it. `make trunk_eco` rebuilds it from an empty
+build folder, as run r12 did, and `make handoff FINAL=8_final` writes its views (*Brenta-SMI integration guide*).
 
 ## Release 1.2
 
