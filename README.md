@@ -196,7 +196,7 @@ commit message.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: testbench, coverage and mutants of the frozen and of the patched sources, the flow through detailed placement with its checks, both crossing sweeps, the patched four-state check on the RTL, `signoff --early`, the floorplan and scan check 1,582 s on 4 threads in the CI-like run of bea8b8d, which stopped at the four-state step on a patch fault; after the fix the remaining steps passed in the same clone |
+| `make test` | the CI test: testbench, coverage and mutants of the frozen and of the patched sources, the flow through detailed placement with its checks, both crossing sweeps, the patched four-state check on the RTL, `signoff --early`, the floorplan and scan check (1,284 s on 4 threads in the CI-like run of 804caa0, clean clone, empty HOME) |
 | `make test-crossing` | the crossing testbench alone: every set of synchronized signals one edge late, against resets of either domain (about one minute) |
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow` (`eco` ends with the swap stage's `5_vt.odb`); `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
@@ -248,7 +248,8 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
 - The bench allows at most 12 runs, so the crossing ECO's case `reset_status`
   runs after `reset_core` in the same run (`+test=reset_core
   +then=reset_status`).
-- The patched crossing sweep takes about 11 minutes of the CI's time.
+- The patched crossing sweep takes about 11 minutes of the CI's time, and the
+  whole CI-like run of 804caa0 took 1,284 s, against an aim of 20 minutes.
 
 - The trunk layers are not held in release 1.2. On r4 and r5 the rule
   script found 108 trunk-layer wires on 65 of 340 trunk nets (121 on r2,
