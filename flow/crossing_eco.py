@@ -136,13 +136,6 @@ if not trunk_names:
 
 
 # Gate placement in filler sites
-def row_of(y):
-    for row in block.getRows():
-        if row.getBBox().yMin() == y:
-            return row
-    return None
-
-
 def filler_runs():
     """Runs of abutting filler cells in each row: (row y, x start, x end, [fillers], orientation)"""
     by_row = {}
@@ -246,12 +239,12 @@ def place_gate(inst, runs, blocked):
             break
         box = odb.Rect(x, run[0], x + width, run[0] + height)
         if not any(overlap(box, other) for other in near):
-            best = (None, run, x, True, distance)
+            best = (run, x, True, distance)
             break
     if best is None:
         distance, x, run = spots[0]
-        best = (None, run, x, False, distance)
-    _, run, x, free, distance = best
+        best = (run, x, False, distance)
+    run, x, free, distance = best
     y, x0, x1, fillers, orient = run
     covered = [f for f in fillers if f.getLocation()[0] < x + width and
                f.getLocation()[0] + f.getMaster().getWidth() > x]
@@ -449,8 +442,9 @@ if STEP == "patch":
                     cell = other.getInst().getBBox()
                     cell = odb.Rect(cell.xMin(), cell.yMin(), cell.xMax(), cell.yMax())
                     if box is None:
-                        box = odb.Rect(cell.xMin(), cell.yMin(), cell.xMax(), cell.yMax())
-                    box.merge(cell)
+                        box = cell
+                    else:
+                        box.merge(cell)
     window = odb.Rect(box.xMin() - um(SEARCH_UM), box.yMin() - um(SEARCH_UM), box.xMax() + um(SEARCH_UM), box.yMax() + um(SEARCH_UM))
     blocked = blocked_boxes(window)
     say(f"{len(runs)} filler runs; {len(blocked)} M2 and V1 shapes in the gates' window ({elapsed()})")
@@ -531,7 +525,7 @@ elif STEP == "final":
         sources = marker.split("bbox")[0]
         nets = {name.replace("\\", "") for name in re.findall(r"net:(\S+)", sources)}
         if kind == "Corner Spacing" and nets & plain_trunks:
-            corners.append(f"{' '.join(sorted(nets))} {marker.splitlines()[-1].strip() if marker.splitlines() else ''}")
+            corners.append(f"{' '.join(sorted(nets))} {marker.splitlines()[-1].strip()}")
     say(f"router's check of the whole die: {len(markers)} markers, {len(corners)} corner-spacing markers with a trunk net")
     if corners:
         fail("corner-spacing markers with a trunk net: " + "; ".join(corners[:5]))
