@@ -242,36 +242,52 @@ testbench counts two words for each word of a consumer.
 Where requests meet
 -------------------
 
-=================================================  ==================================================
-case                                               outcome
-=================================================  ==================================================
-one write stream writes one address twice          the later word stays; writes of one stream to one
-                                                   address are performed in stream order
-two write streams write one word                   order free; the word holds one of the two values,
-                                                   never a mix
-a read stream and a write stream on one word       order free; the read returns the whole old or the
-                                                   whole new word
-a read stream reads one address twice              both reads return the word as it is at each read
-DMA line access and a stream access on one row     order free; the DMA access takes all eight banks
-                                                   in one cycle, so a line read sees each stream write
-                                                   wholly before or wholly after it
-two DMA requests                                   performed in request order; a read after a write
-                                                   of the same row returns the written line
-DMA responses                                      one for each read and each write, returned in
-                                                   request order
-a stream started after a DMA write's response      the stream reads the written line, or a later
-                                                   write stream's word
-a stream started before a DMA write's response     order free; each word is the old or the new one
-source and consumer of an indirect pair            the source's k-th word is the consumer's k-th
-                                                   offset; the source's port stays silent
-a START during the core reset                      refused (rule 5), or, if accepted before the APB
-                                                   side saw the reset, reported as ABORTED
-a stream's end and a core reset                    DONE if the APB side saw the end before the reset,
-                                                   else ABORTED, never both and never neither
-descriptor writes during the core reset            accepted unless the stream reads BUSY
-a W1C clear at the pclk edge that sets its bit     the bit (DONE or ABORTED) stays set
-any access during the APB reset                    not taken: ``pready`` stays low
-=================================================  ==================================================
++--------------------------------------------------+-----------------------------------------------------+
+| case                                             | outcome                                             |
++==================================================+=====================================================+
+| one write stream writes one address twice        | the later word stays; writes of one stream to one   |
+|                                                  | address are performed in stream order               |
++--------------------------------------------------+-----------------------------------------------------+
+| two write streams write one word                 | order free; the word holds one of the two values,   |
+|                                                  | never a mix                                         |
++--------------------------------------------------+-----------------------------------------------------+
+| a read stream and a write stream on one word     | order free; the read returns the whole old or the   |
+|                                                  | whole new word                                      |
++--------------------------------------------------+-----------------------------------------------------+
+| a read stream reads one address twice            | both reads return the word as it is at each read    |
++--------------------------------------------------+-----------------------------------------------------+
+| DMA line access and a stream access on one row   | order free; the DMA access takes all eight banks    |
+|                                                  | in one cycle, so a line read sees each stream write |
+|                                                  | wholly before or wholly after it                    |
++--------------------------------------------------+-----------------------------------------------------+
+| two DMA requests                                 | performed in request order; a read after a write    |
+|                                                  | of the same row returns the written line            |
++--------------------------------------------------+-----------------------------------------------------+
+| DMA responses                                    | one for each read and each write, returned in       |
+|                                                  | request order                                       |
++--------------------------------------------------+-----------------------------------------------------+
+| a stream started after a DMA write's response    | the stream reads the written line, or a later       |
+|                                                  | write stream's word                                 |
++--------------------------------------------------+-----------------------------------------------------+
+| a stream started before a DMA write's response   | order free; each word is the old or the new one     |
++--------------------------------------------------+-----------------------------------------------------+
+| source and consumer of an indirect pair          | the source's k-th word is the consumer's k-th       |
+|                                                  | offset; the source's port stays silent              |
++--------------------------------------------------+-----------------------------------------------------+
+| a START during the core reset                    | refused (rule 5), or, if accepted before the APB    |
+|                                                  | side saw the reset, reported as ABORTED             |
++--------------------------------------------------+-----------------------------------------------------+
+| a stream's end and a core reset                  | DONE if the APB side saw the end before the reset,  |
+|                                                  | else ABORTED, never both and never neither          |
++--------------------------------------------------+-----------------------------------------------------+
+| descriptor writes during the core reset          | accepted unless the stream reads BUSY               |
++--------------------------------------------------+-----------------------------------------------------+
+| a W1C clear at the pclk edge that sets its bit,  | the bit stays set                                   |
+| or at the next edge for an ABORTED set by a core |                                                     |
+| reset                                            |                                                     |
++--------------------------------------------------+-----------------------------------------------------+
+| any access during the APB reset                  | not taken: ``pready`` stays low                     |
++--------------------------------------------------+-----------------------------------------------------+
 
 Among streams, the scheduler serves the oldest request first, bank by bank.
 Every request is served within a bounded time, which *Brenta-SMI
