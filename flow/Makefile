@@ -302,7 +302,11 @@ $(BUILD)/9_final.spef: $(BUILD)/9_final.odb $(STAMPS)/extract
 $(BUILD)/9_final.gds: $(BUILD)/9_final.odb
 	$(call run,9_5_gds,$(PYTHON) $(FLOW)/gds.py $(PLATFORM_OUT)/platform.tcl $(BUILD)/9_final.def $@)
 
-crossing_eco: $(BUILD)/9_final.gds $(BUILD)/9_final.spef $(ECO_BUILD)/1_synth.v
+# The layout picture of release 1.4: cells coloured by unit, the crossing ECO's gates framed
+$(BUILD)/reports/9_final.png: $(BUILD)/9_final.odb $(FLOW)/image.py
+	$(call run,9_6_image,$(PYTHON) $(FLOW)/image.py $(PLATFORM_OUT)/platform.tcl $(BUILD)/9_final.def $@)
+
+crossing_eco: $(BUILD)/9_final.gds $(BUILD)/9_final.spef $(ECO_BUILD)/1_synth.v $(BUILD)/reports/9_final.png
 
 # Hand-off views
 # Every view is written again from the final database on each call. The database is no prerequisite,

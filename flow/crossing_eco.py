@@ -333,6 +333,20 @@ def nearest_copy(net, inst):
     return best[1]
 
 
+def and_not(data, inverted, inverted_name, output_name, inv_name, gate_name):
+    """An inverter of one net and an AND of another net with it. The gate's output net is created
+    but left for the caller to connect, so that each caller keeps its own order of connections."""
+    inverted_n = odb.dbNet_create(block, inverted_name)
+    output = odb.dbNet_create(block, output_name)
+    inv = odb.dbInst_create(block, inverter, inv_name)
+    gate = odb.dbInst_create(block, and_gate, gate_name)
+    inv.findITerm("A").connect(inverted)
+    inv.findITerm("Y").connect(inverted_n)
+    gate.findITerm("A").connect(data)
+    gate.findITerm("B").connect(inverted_n)
+    return inv, gate, output
+
+
 if STEP == "patch":
     inverter = tech.getDb().findMaster(INVERTER)
     and_gate = tech.getDb().findMaster(AND_GATE)
@@ -357,14 +371,8 @@ if STEP == "patch":
         register = flop_name.split("/")[1].split("$")[0]
         data = pin_net(flop, "D")
         reset = nearest_copy(find_net(reset_name), flop)
-        reset_n = odb.dbNet_create(block, f"u_cdc/eco_{register}_reset_n")
-        gated = odb.dbNet_create(block, f"u_cdc/eco_{register}_d")
-        inv = odb.dbInst_create(block, inverter, f"u_cdc/eco_{register}_reset_inv")
-        gate = odb.dbInst_create(block, and_gate, f"u_cdc/eco_{register}_reset_and")
-        inv.findITerm("A").connect(reset)
-        inv.findITerm("Y").connect(reset_n)
-        gate.findITerm("A").connect(data)
-        gate.findITerm("B").connect(reset_n)
+        inv, gate, gated = and_not(data, reset, f"u_cdc/eco_{register}_reset_n", f"u_cdc/eco_{register}_d",
+                                   f"u_cdc/eco_{register}_reset_inv", f"u_cdc/eco_{register}_reset_and")
         flop.findITerm("D").disconnect()
         flop.findITerm("D").connect(gated)
         gate.findITerm("Y").connect(gated)
@@ -412,14 +420,8 @@ if STEP == "patch":
         functional = [term for term in loads if not is_scan_load(term)]
         if not functional:
             fail(f"aborted[{s}] has no functional load")
-        event_n = odb.dbNet_create(block, f"u_apb/eco_abort_event_n_{s}")
-        view_n = odb.dbNet_create(block, f"u_apb/eco_aborted_view_n_{s}")
-        inv = odb.dbInst_create(block, inverter, f"u_apb/eco_abort_event_inv_{s}")
-        gate = odb.dbInst_create(block, and_gate, f"u_apb/eco_aborted_view_and_{s}")
-        inv.findITerm("A").connect(event)
-        inv.findITerm("Y").connect(event_n)
-        gate.findITerm("A").connect(state_n)
-        gate.findITerm("B").connect(event_n)
+        inv, gate, view_n = and_not(state_n, event, f"u_apb/eco_abort_event_n_{s}", f"u_apb/eco_aborted_view_n_{s}",
+                                    f"u_apb/eco_abort_event_inv_{s}", f"u_apb/eco_aborted_view_and_{s}")
         gate.findITerm("Y").connect(view_n)
         for term in functional:
             term.disconnect()

@@ -68,6 +68,11 @@ def main():
     for rect in re.findall(r"- PLACEMENT\s+RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
         top.shapes(keepout_layer).insert(db.Box(*[int(v) for v in rect]))
 
+    # Mark the crossing ECO's gates (instances named eco_*) with a frame around each
+    eco_layer = layout.layer(103, 0, "eco")
+    eco_frame = int(2.0 * units)
+    eco_cells = 0
+
     # Draw every placed component
     component = re.compile(r"^\s*- (\S+) (\S+)(?: \+ \S+)* \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
     counts = {}
@@ -82,6 +87,9 @@ def main():
             top.shapes(macro_layer).insert(box)
             continue
         path = name.replace("\\", "")
+        if path.split("/")[-1].startswith("eco_"):
+            top.shapes(eco_layer).insert(box.enlarged(eco_frame, eco_frame))
+            eco_cells += 1
         unit = next(unit for unit, pattern, _ in UNITS if re.search(pattern, path))
         top.shapes(layers[unit]).insert(box)
         counts[unit] = counts.get(unit, 0) + 1
@@ -100,17 +108,21 @@ def main():
         node.dither_pattern = 0
         node.name = unit
         view.insert_layer(view.end_layers(), node)
-    for source, colour, pattern in (("100/0", 0x404040, 5), ("101/0", 0x000000, 0), ("102/0", 0xd00000, 3)):
+    for source, colour, pattern in (("100/0", 0x404040, 5), ("101/0", 0x000000, 0), ("102/0", 0xd00000, 3),
+                                    ("103/0", 0x000000, 1)):
         node = lay.LayerProperties()
         node.source = source
         node.fill_color = colour
         node.frame_color = colour
         node.dither_pattern = pattern
+        if source == "103/0":
+            node.width = 2
         view.insert_layer(view.end_layers(), node)
     view.zoom_fit()
     width = 1600
     view.save_image(png, width, int(width * (die[3] - die[1]) / (die[2] - die[0])))
     print("image: " + ", ".join(f"{counts[unit]} {unit}" for unit, _, _ in UNITS if unit in counts))
+    print(f"image: {eco_cells} crossing ECO gates framed")
     print(f"image: wrote {png}")
 
 
