@@ -7,13 +7,14 @@ ECO_SRC := build/eco/src
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: test test-function test-function-eco test-flow test-early test-scripts test-crossing test-crossing-eco test-xcheck-eco model model-eco synth floorplan place cts route eco finish trunk_eco eco-src crossing_eco handoff signoff signoff-base scripts clean
+.PHONY: test test-function test-function-eco test-flow test-early test-scripts test-crossing test-crossing-eco test-xcheck-eco model model-eco model-eco-drain synth floorplan place cts route eco finish trunk_eco eco-src crossing_eco handoff signoff signoff-base scripts clean
 
-# CI entry point: the testbenches and the flow side by side, then the crossing sweeps and the checks on the placement
+# CI entry point: the testbenches, the flow through placement, the crossing sweeps and the four-state
+# check side by side (the sweeps and the check each take one core), then the checks on the placement
 test:
 	$(MAKE) eco-src
-	$(MAKE) -j3 test-function test-function-eco test-flow
-	$(MAKE) test-crossing test-crossing-eco test-xcheck-eco test-early test-scripts
+	$(MAKE) -j6 test-function test-function-eco test-flow test-crossing test-crossing-eco test-xcheck-eco
+	$(MAKE) test-early test-scripts
 
 # Run the testbench, coverage and mutants through sign-off
 # Mutants run on one core: with several, the check once stopped with 'Text file busy' while it
@@ -59,6 +60,10 @@ model:
 # The models of the crossing ECO's patched sources (make eco-src first)
 model-eco:
 	$(MAKE) -C $(ECO_SRC)/model model
+
+# The patched protocol model's two-reset run with the drain property, outside model-eco (make eco-src first)
+model-eco-drain:
+	$(MAKE) -C $(ECO_SRC)/model protocol-resets-drain
 
 synth:
 	$(MAKE) -C flow synth
