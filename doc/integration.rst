@@ -16,10 +16,9 @@ functional ECO, which mends the crossing's status view after a core reset and
 gives its reset handshake a known start. Its sign-off gives SIGNOFF PASS
 (29 checks passed) in both modes at SS, TT and FF, and the team's own
 scripts pass on it, the manufacturability rule script with 0 violations.
-The outline, pins and abstract are release 1.2's, so the port timing and
-latency figures in this guide, which run r4b measured on release 1.2, are
-marked as r4b's. The ECO adds no path between ports and registers beyond the
-APB status reads and ``irq``, whose models come from release 1.4's own views.
+Run r13 (``make signoff``) signed it off again, together with releases 1.2
+and 1.3, and wrote its hand-off views; the figures in this guide are r13's
+on release 1.4 unless marked otherwise.
 
 Hand-off views
 --------------
@@ -27,14 +26,12 @@ Hand-off views
 ``make handoff`` writes every view from the final database of release 1.4,
 the crossing ECO's (``build/flow/9_final.odb`` and ``9_final.gds``), into
 ``build/handoff/`` and then runs the checks on them. It takes about 15
-minutes on four threads. In run r12 the LEF check and the model check passed
+minutes on four threads. In runs r12 and r13 the LEF check and the model check passed
 on those views (every modelled group within 6.0 ps of flat timing without
 derates). ``make handoff FINAL=8_final`` writes the views of release 1.3 and
 ``FINAL=6_final`` those of release 1.2. The ECOs change no pin or port, so
 the three databases have the same abstract outline and pins; their netlists
-(release 1.4's), parasitics, timing models and GDS differ. The figures in
-this guide are release 1.2's (r4b) unless marked otherwise; the sign-off
-figures of release 1.4 are in the README (run r12).
+(release 1.4's), parasitics, timing models and GDS differ.
 
 ====================================  ==============================================================
 file                                  contents and use
@@ -196,14 +193,14 @@ arrival measured from the clock pin, with no driver on the pin, is:
 ==========  ======  ====================  ==========================================
 clock       corner  mean arrival          reference register, early to late (OCV)
 ==========  ======  ====================  ==========================================
-clk_core    SS      246.8 ps              226.0 to 267.7 ps
-clk_core    FF      151.4 ps              140.8 to 162.0 ps
-pclk        SS      121.9 ps              112.1 to 131.6 ps
-pclk        FF      79.2 ps               73.3 to 85.1 ps
+clk_core    SS      250.7 ps              229.6 to 271.9 ps
+clk_core    FF      154.4 ps              142.4 to 166.4 ps
+pclk        SS      123.5 ps              113.6 to 133.5 ps
+pclk        FF      80.3 ps               74.3 to 86.3 ps
 ==========  ======  ====================  ==========================================
 
-These are the figures of r3c, and ``make handoff`` writes them for the
-current database into ``clock_arrival_SS.txt`` and ``clock_arrival_FF.txt``.
+These are r13's figures for release 1.4, which ``make handoff`` writes into
+``clock_arrival_SS.txt`` and ``clock_arrival_FF.txt``.
 Balance the tile's clock tree so that the registers that drive and capture the
 block's ports see the clock that much after the block's clock pin. The
 Liberty models give the spread of the block's own tree as
@@ -226,19 +223,19 @@ model for setup and the FF model for hold, each in its own corner.
 Note the following limits of the models, which ``model_check.txt`` measures:
 
 * The models hold no derate. Apply the tile's on-chip variation to the block
-  instance as to any cell. On r2 and r3c the models with a 5% derate read up to
+  instance as to any cell. In r13 the models with a 5% derate read up to
   31 ps more setup slack at the inputs than the flat block with its own
-  derates, because a flat run derates the path and the clock inside the block
-  apart.
+  derates (compute inputs at SS), because a flat run derates the path and the
+  clock inside the block apart.
 * Each clock-to-output and combinational arc holds only the latest delay.
   A hold check that ends at one of the block's outputs is therefore optimistic
-  with the models (by up to 403 ps at SS on r3c). Judge hold at the
+  with the models (by up to 403 ps at SS in r13, at ``wr0_ready``). Judge hold at the
   block's outputs with the netlist and SPEF, or keep the 0 ps minimum output
   delay of the budgets, which the block meets on its own.
 
 Without derates, a tile run of the models reproduces the flat block's worst
-port slack of each group within 6 ps at SS and FF (*Hand-off views*, runs
-r2 and r3c).
+port slack of each group within 6 ps at SS and FF (run r13's
+``model_check.txt``; *Hand-off views* has the earlier runs).
 
 Power
 -----
@@ -249,9 +246,9 @@ and M9 carry only power inside the block. Connect the chip's grid to the M9
 straps along their full length, to avoid adding drop at the block boundary.
 
 The block's own limit is 3% static drop on each rail, 21 mV at the typical
-corner, measured from its M9 pins. On r3c the sign-off run measured 33.2 mW at
-the typical corner (19.4 mW of it in the macros) and 8.3 mV (1.18%) of static
-drop, with the grid fed along every M9 strap. The drop in the
+corner, measured from its M9 pins. On release 1.4 the sign-off run of r13
+measured 33.2 mW at the typical corner (19.4 mW of it in the macros) and
+8.3 mV (1.19%) of static drop, with the grid fed along every M9 strap. The drop in the
 chip's grid up to those pins adds to it, so the chip's share must be kept
 within whatever remains of the tile's total. The macro power comes from the
 SRAM Liberty, which is typical-only. It is about 0.8 mW per macro above the
@@ -276,7 +273,7 @@ and ``test_mode`` high, which is mode shift and its constraints. With
 ``test_mode`` high, ``rst_core_n`` and ``presetn`` act directly on the logic.
 The scan flops have only an inverting output, so every stage inverts the data
 and a chain of odd length returns the pattern inverted. Take the chain
-lengths from ``brenta_smi_scan_chains.txt``. On r3c chains 0 to 4 have 671
+lengths from ``brenta_smi_scan_chains.txt``. In release 1.4 chains 0 to 4 have 671
 stages, chains 5 to 14 have 670 and chain 15 has 923. The macros are
 disabled while ``scan_en`` is high.
 
@@ -291,12 +288,12 @@ against. The project's pending list is empty.
 ==============================================  ===================================================
 item                                            state
 ==============================================  ===================================================
-routing and GDS                                 r12: 0 router markers, DRC and LVS pass
-sign-off run at every corner and mode           r12: SIGNOFF PASS (29 passed)
-setup and hold, func, SS / TT / FF              r12: setup +10.7 / +183.4 / +249.8 ps, hold
-                                                +17.9 / +12.3 / +6.3 ps
-manufacturability rule script, zero violations  r12: 0 trunk-layer, 0 padding and 0 reserved-track
-static IR drop                                  r12: 8.3 mV (1.187%), fed along every M9 strap
-abstract LEF                                    r12: checked against the database, pass
-Liberty models at SS and FF                     r12: within 6.0 ps of flat timing in a tile, pass
+routing and GDS                                 r12: 0 router markers; r13: DRC and LVS pass
+sign-off run at every corner and mode           r12 and r13: SIGNOFF PASS (29 passed)
+setup and hold, func, SS / TT / FF              r13: setup +10.7 / +183.4 / +249.8 ps, hold
+                                                +17.9 / +12.3 / +6.3 ps (equal to r12's)
+manufacturability rule script, zero violations  r13: 0 trunk-layer, 0 padding and 0 reserved-track
+static IR drop                                  r13: 8.3 mV (1.187%), fed along every M9 strap
+abstract LEF                                    r13: checked against the database, pass
+Liberty models at SS and FF                     r13: within 6.0 ps of flat timing in a tile, pass
 ==============================================  ===================================================

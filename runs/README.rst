@@ -54,3 +54,6 @@ probe that repairs those pairs by hand.
 ``r12/`` holds excerpts of run r12, the build of release 1.4: the stage times, the hash
 comparison with r5, the trunk ECO's and the crossing ECO's lines, the crossing ECO's sign-off
 summary, the team scripts and the hand-off checks.
+``r13/`` holds excerpts of run r13, ``make signoff`` in r12's build folder: the summaries of
+its three sign-off runs, the team scripts, the hand-off checks and the patched protocol model's
+two-reset run with the drain property.

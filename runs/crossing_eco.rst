@@ -144,5 +144,29 @@ team's scripts pass on ``9_final.odb`` (rule script 0 / 0 / 0, SLVT 0.40%,
 skew 51.1 / 39.9 / 35.5 ps, the four-state checks on the netlist and the
 stream check on the patched RTL with their bad-input cases, 16 of 16 chains
 shift, the broken chain caught), and the hand-off views of ``9_final`` passed
-their LEF and model checks. ``make signoff`` as a whole, which would also
-sign off releases 1.2 and 1.3 again, was not run.
+their LEF and model checks. ``make signoff`` as a whole was not run in r12.
+
+Run r13
+-------
+
+Run r13 is ``make signoff NUM_THREADS=12`` of 861661c in r12's build folder.
+The flow rebuilds a stage when the content of its inputs changes, so only the
+GDS of ``6_final`` (found older than its database) and the synthesis of the
+patched sources (whose patch had changed in a comment) ran before the sign-off
+runs. All three end in SIGNOFF PASS: release 1.2 with 28 passed, release 1.3
+and release 1.4 with 29 each, and each wrote the figures that
+``runs/signoff.csv`` already held. The team's scripts and the hand-off checks
+pass on ``9_final`` as in r12 (``runs/r13/``).
+
+After r13, the inverter-and-AND construction that the patch step repeated for
+the answer resets and the ABORTED view became one function of
+``flow/crossing_eco.py``, ``and_not``, which keeps each caller's order of
+creation and connection. ``make crossing_eco NUM_THREADS=12`` on r13's build
+folder then wrote ``9_final.odb``, ``9_final.v``, ``9_final_pg.v`` and
+``9_final.def`` byte for byte equal to those signed off (9_1_patch 810 s).
+
+The patched protocol model's two-reset run with the drain property, which the
+model target leaves out, became the target ``make model-eco-drain`` (four
+threads, a five-hour limit). In r13 it found no error: 21,401,256 states and
+the drain property proved for every one in 1,401 s, while the sign-off runs
+shared the machine (``runs/r13/model_drain.txt``).

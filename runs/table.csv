@@ -28,3 +28,4 @@ r8r,"r8's signal-step database, repair step of 19bec72 by hand, ECO sign-off and
 r10,"8b31597 (make signoff NUM_THREADS=12 in a new clone, empty build folder)","release 1.2 rebuilt (r5's hashes), its sign-off; trunk ECO with the clean step, ECO sign-off, team scripts, hand-off",12 (frozen),"62,697 placed",+10.2 (sign-off),0,+6.6 (sign-off),0,"release 1.2: SIGNOFF PASS; ECO: 0 router, rule script 0 / 0 / 0, sign-off drc 7 corner-to-corner spacing (M2.S.6 1, M3.S.6 6, in 57 of 285 windows), routing 35 corner spacing (each with a trunk net)","9,036 (sign-off)",Clock trunks and reserved tracks
 r11,"b145350 (make signoff NUM_THREADS=12 in a new clone, empty build folder)","release 1.2 rebuilt (r5's hashes), its sign-off; trunk ECO with landings apart, the clean and corners steps, ECO sign-off, team scripts",12 (frozen),"62,697 placed",+11.1 (sign-off),0,+6.3 (sign-off),0,"release 1.2: SIGNOFF PASS; ECO: SIGNOFF PASS (29 passed), 0 router markers (corners route: 8 against its own obstructions), rule script 0 / 0 / 0","9,036 (sign-off)",Clock trunks and reserved tracks
 r12,"169bd7a (make trunk_eco NUM_THREADS=12, empty build folder), then make crossing_eco of the crossing ECO tree","release 1.2 rebuilt (r5's hashes) and the trunk ECO (r11's counts); crossing ECO: 20 gates, route, whole-die check, sign-off, team scripts, hand-off",12 (frozen),"62,717 placed",+10.7 (sign-off),0,+6.3 (sign-off),0,"crossing ECO: SIGNOFF PASS (29 passed; first run FAIL on an unmatched frozen.except), 0 router markers, rule script 0 / 0 / 0 (first patch try: 5 padding)","9,037 (sign-off)",Crossing ECO
+r13,"861661c (make signoff NUM_THREADS=12 in r12's build folder; only 6_gds and the patched synthesis were rebuilt)","sign-off of releases 1.2, 1.3 and 1.4, team scripts and hand-off on release 1.4",12 (frozen),"62,717 placed",+10.7 (sign-off),0,+6.3 (sign-off),0,"release 1.2: SIGNOFF PASS (28 passed); release 1.3 and 1.4: SIGNOFF PASS (29 passed each); rule script 0 / 0 / 0","9,037 (sign-off)",Crossing ECO

@@ -9,7 +9,7 @@ through the same banks, and the descriptors are written over APB on their own
 clock. The block is flat (`brenta_smi`), in ASAP7, at 850 MHz (1.176 ns) at
 the SS corner, with eight `fakeram_256x64` macros and about 51,000 cells.
 
-**Release 1.4 is the crossing ECO's database (run r12, SIGNOFF PASS with 29 checks passed).** It is
+**Release 1.4 is the crossing ECO's database (run r12, SIGNOFF PASS with 29 checks passed; run r13's `make signoff` passed on it again).** It is
 release 1.3's layout with 20 gates added in filler sites by a functional ECO
 (`make crossing_eco`, `flow/crossing_eco.py`), whose RTL and bench change is
 the patch `eco/crossing.patch`, applied by make to a copy of the sources in
@@ -35,8 +35,10 @@ own sign-off passes in the same run. The figures are in `runs/r11/`.
 
 ![final layout](doc/images/layout.png)
 
-The picture is the final database of r3c, which r4 rebuilt byte for byte,
-with its cells coloured by unit and the wiring left out: the macro row above the south-west keep-out (red
+The picture is release 1.4's final database (`9_final`, written by
+`flow/image.py` in the stage `9_6_image` of `make crossing_eco` after run r13), with its
+cells coloured by unit, the crossing ECO's 20 gates framed in black and the
+wiring left out. The placement is r3c's apart from those gates: the macro row above the south-west keep-out (red
 hatch) with each bank's logic in its channel, the response crossbar (orange)
 in a band along the north side of the row, the four ROBs (blue) under their
 read pins, the APB registers (pink) along the west edge, the scheduler (red),
@@ -44,6 +46,21 @@ windows, write buffers and address generators in the north band, and the DMA
 buffers (brown) below the row.
 
 ## Status
+
+Run r13 is `make signoff NUM_THREADS=12` of 861661c, 04:17 to 05:27, in the
+build folder that run r12 left. The flow's stages are rebuilt when the
+content of their inputs changes, and only two ran: the GDS of `6_final`
+(written again from the same database, found out of date by its date) and
+the synthesis of the patched sources for the equivalence check, whose patch
+had changed in a comment since r12. The target then ran its three sign-off
+runs, which all end in SIGNOFF PASS: release 1.2 (28 passed), release 1.3
+(29) and release 1.4 (29), each with the figures that `runs/signoff.csv`
+already held. The team's scripts pass on `9_final` with the patched
+four-state checks, and the hand-off views pass their LEF and model checks
+(`runs/r13/`). So the whole target has passed, though not from an empty
+build folder. In the same session, the patched protocol model's two-reset
+run with the drain property (`make model-eco-drain`) found no error in
+21.4 M states (1,401 s on 4 threads, `runs/r13/model_drain.txt`).
 
 Run r12 built release 1.4 in this checkout's build folder, which started
 empty. `make trunk_eco NUM_THREADS=12` (from 20:55, at 169bd7a) rebuilt
@@ -200,10 +217,10 @@ commit message.
 | `make test-crossing` | the crossing testbench alone: every set of synchronized signals one edge late, against resets of either domain (about one minute) |
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow` (`eco` ends with the swap stage's `5_vt.odb`); `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
-| `make signoff` | rebuild release 1.2 to GDS through the ECO stage and the threshold-voltage swap stage, run the trunk ECO (`make trunk_eco`) and the crossing ECO (`make crossing_eco`) on it, sign off release 1.2 and the trunk ECO side by side (`signoff/brenta_smi.toml` on `6_final`, `signoff/brenta_smi_eco.toml` on `8_final`) and then the crossing ECO (`signoff/brenta_smi_crossing.toml` on `9_final`), run the team's own scripts on `9_final.odb` with the patched four-state check, and write the hand-off views; it fails unless every sign-off run ends in SIGNOFF PASS and every script passes. The whole target has not been run since the crossing ECO was added; in r11 the part up to the trunk ECO's sign-off took 4 h 33 min on 12 threads. Its recipe calls `$(MAKE)`, so `make -n signoff` runs it |
+| `make signoff` | rebuild release 1.2 to GDS through the ECO stage and the threshold-voltage swap stage, run the trunk ECO (`make trunk_eco`) and the crossing ECO (`make crossing_eco`) on it, sign off release 1.2 and the trunk ECO side by side (`signoff/brenta_smi.toml` on `6_final`, `signoff/brenta_smi_eco.toml` on `8_final`) and then the crossing ECO (`signoff/brenta_smi_crossing.toml` on `9_final`), run the team's own scripts on `9_final.odb` with the patched four-state check, and write the hand-off views; it fails unless every sign-off run ends in SIGNOFF PASS and every script passes. Run r13 ran the whole target in r12's build folder, where the flow had nearly nothing left to build: 70 minutes on 12 threads, most of it the three sign-off runs and the hand-off; from an empty build folder, r11's part up to the trunk ECO's sign-off took 4 h 33 min. Its recipe calls `$(MAKE)`, so `make -n signoff` runs it |
 | `make handoff` | write the hand-off views from the crossing ECO's `build/flow/9_final.odb` (release 1.4) into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*); `FINAL=8_final` and `FINAL=6_final` write those of releases 1.3 and 1.2 |
-| `make crossing_eco` | apply `eco/crossing.patch` to a copy of the sources (`make eco-src`, `build/eco/src`), synthesize the patched RTL for the equivalence check (`9_0_synth`), and run the crossing ECO on `8_final.odb`: the gates in filler sites and the route of their nets (`9_1_patch`, `flow/crossing_retry.sh`), the trunk ECO's whole-die corner check on the result (`9_2_corners_find`), the check of its report and the final views (`9_3_final`), extraction, the timing of both modes at SS and FF, and the GDS of `9_final` |
-| `make test-function-eco`, `test-crossing-eco`, `test-xcheck-eco`, `model-eco` | the patched bench with coverage and mutants, the patched crossing sweep, the four-state check that runs a stream on the patched RTL, and the patched protocol models (after `make eco-src`; the first three run in CI) |
+| `make crossing_eco` | apply `eco/crossing.patch` to a copy of the sources (`make eco-src`, `build/eco/src`), synthesize the patched RTL for the equivalence check (`9_0_synth`), and run the crossing ECO on `8_final.odb`: the gates in filler sites and the route of their nets (`9_1_patch`, `flow/crossing_retry.sh`), the trunk ECO's whole-die corner check on the result (`9_2_corners_find`), the check of its report and the final views (`9_3_final`), extraction, the timing of both modes at SS and FF, the GDS of `9_final`, and its layout picture (`9_6_image`, `build/flow/reports/9_final.png`, copied to `doc/images/layout.png`) |
+| `make test-function-eco`, `test-crossing-eco`, `test-xcheck-eco`, `model-eco`, `model-eco-drain` | the patched bench with coverage and mutants, the patched crossing sweep, the four-state check that runs a stream on the patched RTL, the patched protocol models, and the two-reset model run with the drain property (after `make eco-src`; the first three run in CI, and the last took 1,401 s on 4 threads in r13) |
 | `make trunk_eco` | the metal-only trunk ECO on `6_final.odb`: the margin listing (`8_0_margins`), stacks, tops and the signal route (`8_1_stacks`, `8_1_tops`, `8_1_signals`, each an OpenROAD session), then the extraction, margin listing and repair of the signal-step database (`8_1_extract`, `8_1_repair_margins`, `8_1_repair`), the clean step (`8_1_clean`, `flow/trunk_retry.sh clean`), the corners steps (`8_1_corners_find`, `8_1_corners` by `flow/trunk_retry.sh corners`, `8_1_corners_check`: the router's whole-die check, the signal nets of corner pairs with a trunk net routed again, and the check again), then extraction, the timing of both modes at SS and FF, and the GDS of `8_final`; in r10 the margins took 75 s, the stacks 274 s, the tops 292 s, the signal route 2,082 s, the repair step 189 s and the clean step 1,140 s (two tries) on 12 threads |
 | `make signoff-base` | release 1.2 alone: `make finish`, its sign-off, and the scripts and hand-off views on `6_final.odb` |
 
@@ -229,10 +246,11 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Open items and known weaknesses
 
-- `make signoff` with the crossing ECO has not been run from a clean
-  checkout. Release 1.4 was built by `make crossing_eco` in the build folder
-  of run r12, whose release 1.2 and trunk ECO databases were rebuilt by `make
-  trunk_eco` of this tree (run r12 found the nine databases of `runs/r5_hashes.txt` equal to r5's and the trunk ECO's counts equal to r11's).
+- `make signoff` with the crossing ECO has not been run from an empty build
+  folder. Run r13 ran it whole in the build folder of run r12, which had built
+  release 1.2 and the trunk ECO by `make trunk_eco` from an empty folder
+  (the nine databases of `runs/r5_hashes.txt` equal to r5's and the trunk
+  ECO's counts equal to r11's) and then release 1.4 by `make crossing_eco`.
 - The four-state check runs a stream only on the RTL (`scripts/xcheck.sh rtl`
   in the patched copy). On a gate netlist it stays idle after the resets,
   because a stream there goes unknown in the address generators: the mapped
@@ -244,7 +262,9 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   since the crossing ECO. To finish within five minutes a run, it lets the
   `active` levels resolve only on time, checks DMA traffic only without
   resets and with one-word streams, has no upper bound on the clock ratio, and
-  leaves the drain property out of the two-reset run (its proof took hours).
+  leaves the drain property out of the two-reset run. That run with the drain
+  property is a target of its own (`make model-eco-drain`, outside `make
+  model-eco` and CI), which found no error in 1,401 s on 4 threads in r13.
 - The bench allows at most 12 runs, so the crossing ECO's case `reset_status`
   runs after `reset_core` in the same run (`+test=reset_core
   +then=reset_status`).
