@@ -7,7 +7,7 @@ ECO_SRC := build/eco/src
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: test test-function test-function-eco test-flow test-early test-scripts test-crossing test-crossing-eco test-xcheck-eco model model-eco model-eco-drain synth floorplan place cts route eco finish trunk_eco eco-src crossing_eco handoff signoff signoff-base scripts clean
+.PHONY: test test-function test-function-eco test-flow test-early test-scripts test-crossing test-crossing-eco test-xcheck-eco model model-eco model-eco-drain synth floorplan place cts route eco finish trunk_eco eco-src crossing_eco handoff signoff signoff-base scripts eco-drc clean
 
 # CI entry point: the testbenches, the flow through placement, the crossing sweeps and the four-state
 # check side by side (the sweeps and the check each take one core), then the checks on the placement
@@ -113,7 +113,8 @@ crossing_eco: eco-src
 # Rebuild release 1.2 to GDS, run the trunk ECO and the crossing ECO on it, and sign off all three
 # databases: release 1.2's configuration and the trunk ECO's side by side, then the crossing ECO's
 # (each ECO's [frozen] table holds it to the database it starts from). Then the team's scripts run on
-# the crossing ECO's database, with the patched four-state bench, and the hand-off views are written.
+# the crossing ECO's database, with the patched four-state bench, the differential DRC of the crossing
+# ECO's region runs (make eco-drc), and the hand-off views are written.
 # The logs go to build/signoff/NAME.log. The target fails unless every sign-off run ends in SIGNOFF
 # PASS (an open item on the pending list gives SIGNOFF OPEN, which the command itself exits 0 on) and
 # every script passes.
@@ -127,8 +128,15 @@ signoff: finish trunk_eco crossing_eco
 	for log in build/signoff/brenta_smi.log build/signoff/brenta_smi_eco.log build/signoff/brenta_smi_crossing.log; do \
 	  tail -n 1 $$log | grep -q "^SIGNOFF PASS" || { echo "signoff: $$log does not end in SIGNOFF PASS"; status=1; }; done; \
 	$(MAKE) scripts FINAL_DB=build/flow/9_final.odb XCHECK_ROOT=$(ECO_SRC) || status=1; \
+	$(MAKE) eco-drc || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# Differential DRC of the crossing ECO's region: the platform's deck on the same tiles of release 1.3's
+# and release 1.4's layouts (scripts/eco_drc.sh), then its bad-input case
+eco-drc:
+	scripts/eco_drc.sh build/flow/8_final.gds build/flow/9_final.gds build/flow/9_final.odb build/eco_drc
+	tests/eco_drc_fails.sh build/flow/8_final.gds build/flow/9_final.gds build/flow/9_final.odb build/eco_drc_fails
 
 # Sign off release 1.2's database alone (no ECO), with the scripts and the views on it
 signoff-base: finish
@@ -163,4 +171,4 @@ scripts:
 	if [ -n "$$failed" ]; then printf "scripts failed:$$failed\n"; exit 1; fi
 
 clean:
-	rm -rf build/flow build/platform build/signoff build/handoff build/tests build/xcheck build/scanshift build/crossing build/skew
+	rm -rf build/flow build/platform build/signoff build/handoff build/tests build/xcheck build/scanshift build/crossing build/skew build/eco_drc build/eco_drc_fails
