@@ -168,5 +168,37 @@ folder then wrote ``9_final.odb``, ``9_final.v``, ``9_final_pg.v`` and
 The patched protocol model's two-reset run with the drain property, which the
 model target leaves out, became the target ``make model-eco-drain`` (four
 threads, a five-hour limit). In r13 it found no error: 21,401,256 states and
-the drain property proved for every one in 1,401 s, while the sign-off runs
-shared the machine (``runs/r13/model_drain.txt``).
+the drain property holding in every one, in 901 s, and in 1,401 s in a first
+run while the sign-off runs shared the machine (``runs/r13/model_drain.txt``).
+
+On release 1.4's database, ``signoff run signoff/brenta_smi_crossing.toml
+--release`` gave SIGNOFF PASS with 30 checks passed, ``record`` among them
+(18 of 18 figures equal to ``runs/signoff.csv``; ``runs/r13/release_summary.txt``).
+
+Differential DRC of the ECO's region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's DRC runs the deck on 57 of the die's 285 windows of 10 um.
+Mapped onto that grid, the stock markers of its run on release 1.4 lie in
+one of the six windows that hold ECO cells, so the sign-off need not have
+seen the ECO's cells and wires at all. ``make eco-drc``
+(``scripts/eco_drc.sh``, ``scripts/eco_drc.py``) covers the region: it cuts
+27 tiles of 10 um over the ECO's cells and every cell on their 44 nets (5 um
+wider on each side) out of ``8_final.gds`` and ``9_final.gds``, each cut 1 um
+wider than its tile and flattened, runs the platform's KLayout deck on all 54
+cuts, and compares the markers whose centre lies in a tile. A first try with
+hierarchical cuts compared nothing useful: KLayout numbers the cell variants
+that a cut makes in an order that the ECO's cells change, so 920 markers
+seemed new. A try on one cut of the whole region had spent over ten minutes
+on one rule (GATE.ACTIVE.S.4) when it was stopped.
+
+In r13 the deck found 11,863 markers in the tiles before the ECO, in 17 rules
+(the cuts' edges make 53,069 more, in the halos, which do not count). Fifteen
+of those rules are among the 16 that the sign-off's run lists as broken by
+stock blocks and does not judge; the other two, ACTIVE.LUP.1 (30) and
+M1.S.4-5 (2), have the same markers after the ECO. After the ECO there are
+11,899: no marker of any other rule, and 53 new markers of four of those
+rules (M1.S.2 1, M4.S.5 10, M5.S.5 4, V5.M6.AUX.2 38), all four on the
+sign-off's list. The check passes; its bad-input case,
+a 10 nm wide M1 rectangle beside an ECO inverter, fails it with one new
+M1.W.1 marker (``runs/r13/eco_drc.txt``).

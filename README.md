@@ -58,9 +58,27 @@ runs, which all end in SIGNOFF PASS: release 1.2 (28 passed), release 1.3
 already held. The team's scripts pass on `9_final` with the patched
 four-state checks, and the hand-off views pass their LEF and model checks
 (`runs/r13/`). So the whole target has passed, though not from an empty
-build folder. In the same session, the patched protocol model's two-reset
-run with the drain property (`make model-eco-drain`) found no error in
-21.4 M states (1,401 s on 4 threads, `runs/r13/model_drain.txt`).
+build folder. After it, on the same database:
+
+- `signoff run signoff/brenta_smi_crossing.toml --release` (the release
+  bars, with its own `--out`) gave SIGNOFF PASS with 30 checks passed,
+  `record` among them with 18 of 18 figures equal to `runs/signoff.csv`.
+- The new differential DRC of the crossing ECO's region (`make eco-drc`,
+  `scripts/eco_drc.sh`) ran the platform's KLayout deck on 27 tiles of
+  10 um around the ECO's cells and nets, cut from release 1.3's and release
+  1.4's GDS. The sign-off's DRC samples 57 of the die's 285 windows; judged
+  by where the stock markers of its run on release 1.4 lie, it covered one
+  of the six windows that hold ECO cells.
+  Release 1.4 adds no marker of a rule that release 1.3 does not break in
+  those tiles; it adds 53 markers of four rules that release 1.3 breaks
+  there 4,742 times (M1.S.2, M4.S.5, M5.S.5 and V5.M6.AUX.2, which the
+  sign-off lists as rules that stock blocks break and does not judge). Its
+  bad-input case, a 10 nm wide M1 rectangle beside an ECO inverter, fails
+  it (`runs/r13/eco_drc.txt`).
+- The patched protocol model's two-reset run with the drain property (`make
+  model-eco-drain`) found no error in 21,401,256 states (901 s on 4
+  threads; 1,401 s in a first run while the sign-off runs shared the
+  machine; `runs/r13/model_drain.txt`).
 
 Run r12 built release 1.4 in this checkout's build folder, which started
 empty. `make trunk_eco NUM_THREADS=12` (from 20:55, at 169bd7a) rebuilt
@@ -213,14 +231,15 @@ commit message.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: testbench, coverage and mutants of the frozen and of the patched sources, the flow through detailed placement with its checks, both crossing sweeps, the patched four-state check on the RTL, `signoff --early`, the floorplan and scan check (1,284 s on 4 threads in the CI-like run of 804caa0, clean clone, empty HOME) |
+| `make test` | the CI test: testbench, coverage and mutants of the frozen and of the patched sources, the flow through detailed placement with its checks, both crossing sweeps, the patched four-state check on the RTL, `signoff --early`, the floorplan and scan check; the benches, the flow, both sweeps and the four-state check run side by side (805 s on 4 threads in the CI-like run of 6a16019, clean clone, empty HOME) |
 | `make test-crossing` | the crossing testbench alone: every set of synchronized signals one edge late, against resets of either domain (about one minute) |
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow` (`eco` ends with the swap stage's `5_vt.odb`); `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
-| `make signoff` | rebuild release 1.2 to GDS through the ECO stage and the threshold-voltage swap stage, run the trunk ECO (`make trunk_eco`) and the crossing ECO (`make crossing_eco`) on it, sign off release 1.2 and the trunk ECO side by side (`signoff/brenta_smi.toml` on `6_final`, `signoff/brenta_smi_eco.toml` on `8_final`) and then the crossing ECO (`signoff/brenta_smi_crossing.toml` on `9_final`), run the team's own scripts on `9_final.odb` with the patched four-state check, and write the hand-off views; it fails unless every sign-off run ends in SIGNOFF PASS and every script passes. Run r13 ran the whole target in r12's build folder, where the flow had nearly nothing left to build: 70 minutes on 12 threads, most of it the three sign-off runs and the hand-off; from an empty build folder, r11's part up to the trunk ECO's sign-off took 4 h 33 min. Its recipe calls `$(MAKE)`, so `make -n signoff` runs it |
+| `make signoff` | rebuild release 1.2 to GDS through the ECO stage and the threshold-voltage swap stage, run the trunk ECO (`make trunk_eco`) and the crossing ECO (`make crossing_eco`) on it, sign off release 1.2 and the trunk ECO side by side (`signoff/brenta_smi.toml` on `6_final`, `signoff/brenta_smi_eco.toml` on `8_final`) and then the crossing ECO (`signoff/brenta_smi_crossing.toml` on `9_final`), run the team's own scripts on `9_final.odb` with the patched four-state check, run `make eco-drc`, and write the hand-off views; it fails unless every sign-off run ends in SIGNOFF PASS and every script passes. Run r13 ran the whole target in r12's build folder, where the flow had nearly nothing left to build: 70 minutes on 12 threads, most of it the three sign-off runs and the hand-off; from an empty build folder, r11's part up to the trunk ECO's sign-off took 4 h 33 min. Its recipe calls `$(MAKE)`, so `make -n signoff` runs it |
 | `make handoff` | write the hand-off views from the crossing ECO's `build/flow/9_final.odb` (release 1.4) into `build/handoff`, check the abstract and the timing models, and copy the rule script with its report (about 15 minutes, see *Brenta-SMI integration guide*); `FINAL=8_final` and `FINAL=6_final` write those of releases 1.3 and 1.2 |
+| `make eco-drc` | the differential DRC of the crossing ECO's region: the platform's KLayout deck on the same 10 um tiles of `8_final.gds` and `9_final.gds` around the ECO's cells and nets, failing on any new marker of a rule that the layout before the ECO does not break in those tiles, then its bad-input case (about 5 minutes on 12 threads; `make signoff` runs it after the scripts) |
 | `make crossing_eco` | apply `eco/crossing.patch` to a copy of the sources (`make eco-src`, `build/eco/src`), synthesize the patched RTL for the equivalence check (`9_0_synth`), and run the crossing ECO on `8_final.odb`: the gates in filler sites and the route of their nets (`9_1_patch`, `flow/crossing_retry.sh`), the trunk ECO's whole-die corner check on the result (`9_2_corners_find`), the check of its report and the final views (`9_3_final`), extraction, the timing of both modes at SS and FF, the GDS of `9_final`, and its layout picture (`9_6_image`, `build/flow/reports/9_final.png`, copied to `doc/images/layout.png`) |
-| `make test-function-eco`, `test-crossing-eco`, `test-xcheck-eco`, `model-eco`, `model-eco-drain` | the patched bench with coverage and mutants, the patched crossing sweep, the four-state check that runs a stream on the patched RTL, the patched protocol models, and the two-reset model run with the drain property (after `make eco-src`; the first three run in CI, and the last took 1,401 s on 4 threads in r13) |
+| `make test-function-eco`, `test-crossing-eco`, `test-xcheck-eco`, `model-eco`, `model-eco-drain` | the patched bench with coverage and mutants, the patched crossing sweep, the four-state check that runs a stream on the patched RTL, the patched protocol models, and the two-reset model run with the drain property (after `make eco-src`; the first three run in CI, and the last took 901 s on 4 threads in r13) |
 | `make trunk_eco` | the metal-only trunk ECO on `6_final.odb`: the margin listing (`8_0_margins`), stacks, tops and the signal route (`8_1_stacks`, `8_1_tops`, `8_1_signals`, each an OpenROAD session), then the extraction, margin listing and repair of the signal-step database (`8_1_extract`, `8_1_repair_margins`, `8_1_repair`), the clean step (`8_1_clean`, `flow/trunk_retry.sh clean`), the corners steps (`8_1_corners_find`, `8_1_corners` by `flow/trunk_retry.sh corners`, `8_1_corners_check`: the router's whole-die check, the signal nets of corner pairs with a trunk net routed again, and the check again), then extraction, the timing of both modes at SS and FF, and the GDS of `8_final`; in r10 the margins took 75 s, the stacks 274 s, the tops 292 s, the signal route 2,082 s, the repair step 189 s and the clean step 1,140 s (two tries) on 12 threads |
 | `make signoff-base` | release 1.2 alone: `make finish`, its sign-off, and the scripts and hand-off views on `6_final.odb` |
 
@@ -264,12 +283,10 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   resets and with one-word streams, has no upper bound on the clock ratio, and
   leaves the drain property out of the two-reset run. That run with the drain
   property is a target of its own (`make model-eco-drain`, outside `make
-  model-eco` and CI), which found no error in 1,401 s on 4 threads in r13.
+  model-eco` and CI), which found no error in 901 s on 4 threads in r13.
 - The bench allows at most 12 runs, so the crossing ECO's case `reset_status`
   runs after `reset_core` in the same run (`+test=reset_core
   +then=reset_status`).
-- The patched crossing sweep takes about 11 minutes of the CI's time, and the
-  whole CI-like run of 804caa0 took 1,284 s, against an aim of 20 minutes.
 
 - The trunk layers are not held in release 1.2. On r4 and r5 the rule
   script found 108 trunk-layer wires on 65 of 340 trunk nets (121 on r2,
