@@ -284,6 +284,13 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   leaves the drain property out of the two-reset run. That run with the drain
   property is a target of its own (`make model-eco-drain`, outside `make
   model-eco` and CI), which found no error in 901 s on 4 threads in r13.
+- The differential DRC of the crossing ECO's region (`make eco-drc`) judges
+  only rules that release 1.3 breaks nowhere in its tiles. In r13 release 1.3
+  broke 17 rules there: 15 of the sign-off's 16 stock rules, and ACTIVE.LUP.1
+  (30 markers) and M1.S.4-5 (2), which are not on that list and had the same
+  markers after the ECO; a new marker of any of the 17 would be listed, not
+  judged. Its tiles cover the ECO's cells and the cells on their nets, 5 um
+  wider, so a wire of those nets that strays further is outside them.
 - The bench allows at most 12 runs, so the crossing ECO's case `reset_status`
   runs after `reset_core` in the same run (`+test=reset_core
   +then=reset_status`).
