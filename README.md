@@ -290,7 +290,11 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   (30 markers) and M1.S.4-5 (2), which are not on that list and had the same
   markers after the ECO; a new marker of any of the 17 would be listed, not
   judged. Its tiles cover the ECO's cells and the cells on their nets, 5 um
-  wider, so a wire of those nets that strays further is outside them.
+  wider (x 0 to 88.4 um, y 82.5 to 110.6 um). In r13 every wire of the
+  ECO's 44 nets lies inside them, but of the 10 other nets whose wires the
+  ECO's route changed, two reach beyond them (`cfg_count[292]` up to y 114.2
+  um, `net3876` down to 77.9 um), and their wires outside the tiles are left
+  to the sign-off's sampled windows.
 - The bench allows at most 12 runs, so the crossing ECO's case `reset_status`
   runs after `reset_core` in the same run (`+test=reset_core
   +then=reset_status`).
