@@ -292,6 +292,7 @@ routing and GDS                                 r12: 0 router markers; r13: DRC 
 DRC of the crossing ECO's region (27 tiles)     r13: no new marker of a rule that release 1.3
                                                 does not break there (``make eco-drc``)
 release bars of the sign-off                    r13: SIGNOFF PASS (30 passed) with ``--release``
+sign-off DRC, ten draws of 57 windows           r13: each passes; about 201 of 285 windows covered
 sign-off run at every corner and mode           r12 and r13: SIGNOFF PASS (29 passed)
 setup and hold, func, SS / TT / FF              r13: setup +10.7 / +183.4 / +249.8 ps, hold
                                                 +17.9 / +12.3 / +6.3 ps (equal to r12's)

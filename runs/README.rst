@@ -56,5 +56,6 @@ comparison with r5, the trunk ECO's and the crossing ECO's lines, the crossing E
 summary, the team scripts and the hand-off checks.
 ``r13/`` holds excerpts of run r13, ``make signoff`` in r12's build folder: the summaries of
 its three sign-off runs and of the release-bar run on release 1.4, the team scripts, the hand-off
-checks, the differential DRC of the crossing ECO's region and the patched protocol model's
-two-reset run with the drain property.
+checks, the differential DRC of the crossing ECO's region, nine more draws of the sign-off's DRC
+with the windows that they covered (estimated by ``probes/drc_windows/windows.py``), and the
+patched protocol model's two-reset run with the drain property.

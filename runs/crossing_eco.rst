@@ -202,3 +202,12 @@ rules (M1.S.2 1, M4.S.5 10, M5.S.5 4, V5.M6.AUX.2 38), all four on the
 sign-off's list. The check passes; its bad-input case,
 a 10 nm wide M1 rectangle beside an ECO inverter, fails it with one new
 M1.W.1 marker (``runs/r13/eco_drc.txt``).
+
+The sign-off's own DRC was then drawn nine more times on release 1.4
+(``signoff run signoff/brenta_smi_crossing.toml --only drc --seed N`` for N
+= 2 to 10, each with its own ``--out``, 216 to 260 s each): every draw passed.
+The probe ``runs/probes/drc_windows/windows.py`` maps each draw's stock
+markers onto the grid of 19 by 15 windows and counts a window with ten or
+more of them as covered. By that estimate the ten draws covered about 201 of
+the 285 windows, all six that hold ECO cells among them (from the eighth
+draw on), and the tenth added none (``runs/r13/drc_seeds.txt``).

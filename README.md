@@ -75,6 +75,13 @@ build folder. After it, on the same database:
   sign-off lists as rules that stock blocks break and does not judge). Its
   bad-input case, a 10 nm wide M1 rectangle beside an ECO inverter, fails
   it (`runs/r13/eco_drc.txt`).
+- Nine more draws of the sign-off's DRC (`--only drc --seed 2` to `10`, each
+  with its own `--out`) passed on release 1.4, each on 57 windows. Going by
+  where their stock markers lie (`runs/probes/drc_windows/windows.py`, an
+  estimate), the ten draws together covered about 201 of the 285 windows,
+  the six that hold ECO cells among them, and the last draw added none; the
+  rest are mostly macro and keep-out area, where stock markers are too few
+  to show a window (`runs/r13/drc_seeds.txt`).
 - The patched protocol model's two-reset run with the drain property (`make
   model-eco-drain`) found no error in 21,401,256 states (901 s on 4
   threads; 1,401 s in a first run while the sign-off runs shared the
@@ -231,7 +238,7 @@ commit message.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: testbench, coverage and mutants of the frozen and of the patched sources, the flow through detailed placement with its checks, both crossing sweeps, the patched four-state check on the RTL, `signoff --early`, the floorplan and scan check; the benches, the flow, both sweeps and the four-state check run side by side (805 s on 4 threads in the CI-like run of 6a16019, clean clone, empty HOME) |
+| `make test` | the CI test: testbench, coverage and mutants of the frozen and of the patched sources, the flow through detailed placement with its checks, both crossing sweeps, the patched four-state check on the RTL, `signoff --early`, the floorplan and scan check; the benches, the flow, both sweeps and the four-state check run side by side (697 s on 4 threads in the CI-like run of b6928e2, clean clone, empty HOME; 1,284 s before the sweeps ran side by side) |
 | `make test-crossing` | the crossing testbench alone: every set of synchronized signals one edge late, against resets of either domain (about one minute) |
 | `make model` | reference model and the two Murphi models (needs the Debian package `rumur`, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | flow stages, a database each in `build/flow` (`eco` ends with the swap stage's `5_vt.odb`); `make route DROUTE_END_ITER=2` stops detailed routing after three passes |
@@ -294,7 +301,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
   ECO's 44 nets lies inside them, but of the 10 other nets whose wires the
   ECO's route changed, two reach beyond them (`cfg_count[292]` up to y 114.2
   um, `net3876` down to 77.9 um), and their wires outside the tiles are left
-  to the sign-off's sampled windows.
+  to the sign-off's sampled windows (ten draws in r13, above).
 - The bench allows at most 12 runs, so the crossing ECO's case `reset_status`
   runs after `reset_core` in the same run (`+test=reset_core
   +then=reset_status`).
