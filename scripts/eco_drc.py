@@ -1,8 +1,7 @@
 """Helpers of the crossing ECO's differential DRC (scripts/eco_drc.sh)
 
   openroad -python scripts/eco_drc.py box DATABASE MARGIN_UM
-      every eco_* cell with its box, and the box around them and every cell on their nets, widened
-      by the margin (um)
+      the box around every eco_* cell and every cell on their nets, widened by the margin (um)
   $PYTHON_EXE scripts/eco_drc.py run BEFORE.gds AFTER.gds OUT JOBS X0 Y0 X1 Y1
       cut the box (um) into tiles of 10 um, each 1 um wider on every side, cut each tile out of both
       layouts, flat, run the platform's KLayout deck on every cut, JOBS at a time, and compare the
@@ -37,13 +36,11 @@ def box(database, margin):
     odb.read_db(db, database)
     block = db.getChip().getBlock()
     units = block.getDbUnitsPerMicron()
-    xs, ys, cells, nets = [], [], [], set()
+    xs, ys, cells, nets = [], [], 0, set()
     for inst in block.getInsts():
         if "/eco_" not in inst.getName():
             continue
-        bbox = inst.getBBox()
-        cells.append(f"cell {inst.getName()} {bbox.xMin() / units:.3f} {bbox.yMin() / units:.3f} "
-                     f"{bbox.xMax() / units:.3f} {bbox.yMax() / units:.3f}")
+        cells += 1
         for iterm in inst.getITerms():
             net = iterm.getNet()
             if net is None or net.isSpecial():
@@ -60,8 +57,7 @@ def box(database, margin):
     y0 = max(die.yMin(), min(ys) - margin * units) / units
     x1 = min(die.xMax(), max(xs) + margin * units) / units
     y1 = min(die.yMax(), max(ys) + margin * units) / units
-    print(f"# {len(cells)} eco_* cells on {len(nets)} nets")
-    print("\n".join(cells))
+    print(f"# {cells} eco_* cells on {len(nets)} nets")
     print(f"box {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}")
 
 

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Differential DRC of the crossing ECO's region
 #   scripts/eco_drc.sh BEFORE.gds AFTER.gds AFTER.odb OUT [X0 Y0 X1 Y1]
+# (with the box given, the database is not read)
 # Cuts the same tiles out of the layout before the ECO (release 1.3, 8_final.gds) and after it
 # (release 1.4, 9_final.gds), flat, and runs the platform's KLayout DRC deck on every cut. The tiles
 # are 10 um, over a box given in um or taken from the database after the ECO: every eco_* cell and
@@ -29,12 +30,12 @@ done
 command -v klayout >/dev/null 2>&1 || fail "klayout is not installed"
 rm -rf "$out" && mkdir -p "$out"
 
-openroad -python -no_splash -exit scripts/eco_drc.py box "$database" 5 > "$out/box.txt" 2> "$out/box.log" \
-    || { cat "$out/box.txt" "$out/box.log"; fail "box"; }
-grep "^#" "$out/box.txt"
 if [ $# -eq 8 ]; then
     box="$5 $6 $7 $8"
 else
+    openroad -python -no_splash -exit scripts/eco_drc.py box "$database" 5 > "$out/box.txt" 2> "$out/box.log" \
+        || { cat "$out/box.txt" "$out/box.log"; fail "box"; }
+    grep "^#" "$out/box.txt"
     box=$(grep "^box " "$out/box.txt" | cut -d" " -f2-)
 fi
 test -n "$box" || fail "no box"
